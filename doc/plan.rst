@@ -1,0 +1,352 @@
+Depth codec specification
+=========================
+
+The depth codec stores 8x8 tiles of 32-bit depth for one render backend of the
+GPU. Tiles are held uncompressed in a write-back cache inside each of eight
+codec slices, compressed losslessly on their way out to memory and decompressed
+on their way back in. Two depth-test ports reach the slices through a crossbar
+at the top, and each slice owns one 128-bit memory-fabric port. The unit is
+built in ASAP7 at 1.06 GHz as two levels: ``codec_slice``, hardened once and
+placed eight times, and ``depth_codec``, the top, which holds the crossbar, the
+AXI4-Lite registers, the TAP and the clock and reset logic.
+
+The ports, registers and ordering rules are given in the interface document
+(*Depth codec interface*). This document gives the formats, the algorithms,
+the clocking, the test scheme, the floorplan and the budgets.
+
+Tiles and addresses
+-------------------
+
+A tile is eight rows of eight pixels, and a pixel is a 32-bit unsigned depth
+value. Pixel ``z[r][c]`` (row ``r``, column ``c``) travels in bits
+``[32c+31:32c]`` of the 256-bit beat of row ``r``. Depth arithmetic in the
+formats below is modulo 2\ :sup:`32`.
+
+A tile address is 20 bits. Its low three bits select the slice, and the upper
+17 bits are the slice's local tile number. Sixteen consecutive local tiles form
+a mode group, so the local group number is ``local[16:4]``.
+
+Every tile keeps a raw-sized slot of 256 bytes in memory, at byte address
+``depth_base + tile * 256``. A compressed tile uses the first 32 or 48 bytes of
+its slot, so compression saves bandwidth and not capacity.
+
+The modes live in a mode table in memory, 16 bytes for each mode group of each
+slice. The entry of local group ``g`` of slice ``s`` is at byte address
+``mode_base + (g * 8 + s) * 16``, and byte ``j`` of it holds the mode of local
+tile ``g * 16 + j`` in its two low bits (the upper six bits are written as
+zero and ignored on reads). One byte per tile means that a mode update is a
+single-byte write with a byte strobe, and needs no read of the entry first.
+Software clears the mode table (every tile raw) before it enables the unit.
+
+Tile formats
+------------
+
+The mode of a tile is two bits.
+
+============  ==========  ===========  ==============================
+mode          format      bits used    transferred as
+============  ==========  ===========  ==============================
+``2'b01``     one plane   218          256 bits, 2 beats
+``2'b10``     two planes  340          384 bits, 3 beats
+``2'b00``     raw         2,048        2,048 bits, 16 beats
+``2'b11``     reserved    \            never written; read as raw
+============  ==========  ===========  ==============================
+
+A beat is 128 bits. Compressed bit ``i`` is bit ``i mod 128`` of beat
+``i / 128``, and unused bits are written as zero. A raw tile sends row ``r`` as
+beat ``2r`` (bits ``[127:0]``) and beat ``2r+1`` (bits ``[255:128]``).
+
+Residuals
+~~~~~~~~~
+
+A residual is a 2-bit two's complement number. The encoder writes ``2'b00``
+(0), ``2'b01`` (+1) and ``2'b11`` (-1). The decoder sign-extends every code, so
+``2'b10``, which the encoder never writes, is read as -2.
+
+Planes and prediction
+~~~~~~~~~~~~~~~~~~~~~
+
+A compressed tile is described by one or two planes. Plane A is anchored at
+the top-left pixel and plane B at the top-right pixel. Plane B works exactly
+like plane A on the tile mirrored left to right, so below we describe plane A
+and write ``c'`` = 7 - ``c`` for plane B.
+
+Each plane ``P`` carries a value ``v_P[r][c]`` for every pixel of the tile,
+whether or not the pixel belongs to it. A pixel that belongs to the plane has
+``v_P = z``. For any other pixel ``v_P`` is the plane's prediction ``p_P``, so
+a plane simply continues across the part of the tile that it does not own.
+The prediction of plane A is:
+
+==================  ==========================================================
+pixel               ``p_A[r][c]``
+==================  ==========================================================
+(0,0)               anchor ``a_A`` (exact)
+(0,1)               ``a_A + dx_A`` (exact)
+(1,0)               ``a_A + dy_A`` (exact)
+row 0, c >= 2       ``2 v_A[0][c-1] - v_A[0][c-2]``
+row 1, c >= 1       ``v_A[1][c-1] + v_A[0][c] - v_A[0][c-1]``
+row r >= 2          ``2 v_A[r-1][c] - v_A[r-2][c]``
+==================  ==========================================================
+
+Here ``a_A = z[0][0]``, ``dx_A = z[0][1] - z[0][0]`` and
+``dy_A = z[1][0] - z[0][0]``. For plane B, ``a_B = z[0][7]``,
+``dx_B = z[0][6] - z[0][7]`` and ``dy_B = z[1][7] - z[0][7]``. The three exact
+pixels of each plane are stored in full and carry no residual. Every other
+pixel of a plane stores its residual ``e = z - p_P``, which must be -1, 0 or
++1.
+
+Rows 0 and 1 are second differences along the row, and the other rows are
+second differences down each column. A tile rendered from one triangle with
+rounded linear interpolation gives residuals of -1, 0 or +1 everywhere.
+
+For decoding, the recurrences along rows 0 and 1 can be written in closed form,
+with ``e_A[r][k]`` the residual of pixel ``(r,k)`` if it belongs to plane A and
+zero otherwise::
+
+    v_A[0][c] = a_A + c*dx_A + sum(k = 2..c) (c - k + 1) * e_A[0][k]
+    v_A[1][c] = v_A[0][c] + dy_A + sum(k = 1..c) e_A[1][k]
+    v_A[r][c] = 2*v_A[r-1][c] - v_A[r-2][c] + e_A[r][c]        (r >= 2)
+
+The last line is the decoder's row recurrence: a three-input 32-bit add for
+each plane and lane, followed by the plane select, in one cycle.
+
+One plane (mode 2'b01)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pixel belongs to plane A. The 61 residuals are stored in raster order,
+skipping the three exact pixels: row 0 columns 2 to 7, row 1 columns 1 to 7,
+then rows 2 to 7 columns 0 to 7.
+
+==============  ================================
+bits            field
+==============  ================================
+[31:0]          ``a_A``
+[63:32]         ``dx_A``
+[95:64]         ``dy_A``
+[96+2i +: 2]    residual ``i``, i = 0 to 60
+[255:218]       zero
+==============  ================================
+
+Two planes (mode 2'b10)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row ``r`` has a break column ``b[r]``: pixel ``(r,c)`` belongs to plane A
+if ``c < b[r]`` and to plane B otherwise. The exact pixels fix the range of the
+first two breaks: ``b[0]`` is 2 to 6, ``b[1]`` is 1 to 7, and the other breaks
+are 0 to 8. The 58 residuals are stored in raster order, skipping the six exact
+pixels: row 0 columns 2 to 5, row 1 columns 1 to 6, then rows 2 to 7 columns 0
+to 7. Each residual belongs to the plane of its pixel.
+
+==============  ================================
+bits            field
+==============  ================================
+[31:0]          ``a_A``
+[63:32]         ``dx_A``
+[95:64]         ``dy_A``
+[127:96]        ``a_B``
+[159:128]       ``dx_B``
+[191:160]       ``dy_B``
+[192+4r +: 4]   ``b[r]``, r = 0 to 7
+[224+2i +: 2]   residual ``i``, i = 0 to 57
+[383:340]       zero
+==============  ================================
+
+A decoder that finds a break outside its range uses it as written, clamped to
+8; the encoder never writes one.
+
+Encoding and the break search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder takes one row a cycle and builds both compressed forms at once.
+The one-plane form uses the tile's own rows as its history. The two-plane form
+keeps ``v_A`` and ``v_B`` of the last two rows.
+
+For every row, the encoder computes the plane A residual and the plane B
+residual of every pixel. Because plane A owns a prefix of each row and plane B
+a suffix, the residual that a pixel would have in either plane does not depend
+on the break of its own row. A break ``b`` is valid when every non-exact pixel
+left of ``b`` fits plane A, every non-exact pixel from ``b`` on fits plane B,
+and ``b`` is in the row's range. The encoder takes the largest valid break.
+If a row has no valid break, the two-plane form fails. The search is greedy:
+an earlier row's choice is never revisited, so a tile that some other choice
+of breaks could describe may still be sent raw.
+
+Once the break is chosen, the row's ``v_A`` and ``v_B`` are formed: the pixel's
+depth where the pixel belongs to the plane, and the plane's prediction
+elsewhere. Beyond the break in row 0, the prediction continues the line of the
+last two pixels of the plane; beyond it in row 1, the plane keeps the offset to
+row 0 of its last pixel.
+
+After row 7, the victim is sent in the first form that fits, in the order one
+plane, two planes, raw.
+
+Example: the tile ``z[r][c] = 1000 + 3c + 5r`` fits one plane with every
+residual zero, and is sent as 256 bits with ``a_A`` = 1000, ``dx_A`` = 3 and
+``dy_A`` = 5.
+
+Decoding
+~~~~~~~~
+
+The decoder receives the beats of the compressed tile and rebuilds one row a
+cycle from row 0. Mode ``2'b11`` is fetched and decoded as raw (16 beats), and
+counts as a decode error in the slice's counter. Decoding is defined for every
+bit pattern, so a corrupt tile gives wrong depth but never stalls the slice.
+
+Slice operation
+---------------
+
+A slice owns every tile whose address has its slice number in its low three
+bits. It contains the units below.
+
+===================  =========================================================
+unit                 job
+===================  =========================================================
+crossbar interface   registers request beats at the north pins, returns rows
+tag array            32 tags, fully associative, with valid, dirty and busy
+tile store           32 tiles of 8 rows on two 256x128 SRAMs, one row an address
+encoder and packer   both compressed forms of a victim, one row a cycle
+memory port          credits, request buffer, in-order responses, link-up
+decoder              rebuilds one row a cycle from a fill
+mode cache           direct mapped, 256 words on one 256x64 SRAM
+BIST engine          March C- on the three macros at the core clock
+===================  =========================================================
+
+A read that hits returns its eight rows from the tile store. A read that
+misses looks up the tile's mode (fetching the mode entry on a mode-cache miss),
+evicts a victim if no way is free, reads the compressed tile from memory and
+decodes it into the tile store, returning rows as they are written. A tag that
+is being filled is busy, and requests to it wait. A full-tile write hits in
+place or allocates a way without a fill.
+
+An eviction or a flush reads the victim's rows once, encodes them into both
+compressed forms and sends the smaller one that fits, followed by a one-byte
+write of the tile's mode. A raw victim keeps its slot and is read from the
+tile store a second time to send it. A clean victim is dropped.
+
+The mode cache has 256 words, indexed by ``local[11:4]``. A word holds the 16
+modes of a group in bits ``[31:0]`` (tile ``j`` in ``[2j+1:2j]``), the tag
+``local[16:12]`` in bits ``[36:32]`` and a valid bit in bit 37. A mode update
+writes the word in place when it is present and goes to memory in every case,
+so the mode cache is never dirty. The valid bits are in the SRAM, which no
+reset clears, so after a core reset, an invalidate and a BIST run the slice
+writes all 256 words to zero (256 cycles) with its ports not ready.
+
+Rate
+~~~~
+
+The tile store allows one row access a cycle for both macros together. A flush
+of a full dirty cache codes a tile every 8 cycles with 8 lanes, or 32 tiles in
+256 cycles. That flush on all eight slices at once is the sustained workload
+behind the rate and power targets: ``encode_cycles_per_tile`` times
+``encoder_lanes`` must not exceed 64. In steady depth-test traffic a slice
+needs 16 store cycles a tile for a write that evicts a dirty victim and 24 for
+a read miss that is later written back, so steady traffic is bounded by the
+store and the two ports, not by the encoder.
+
+Hit latency
+~~~~~~~~~~~
+
+A read that hits returns its first row at most 10 core cycles after its request
+beat was accepted at a depth-test port, when no other transfer contends for the
+crossbar, the slice or the return port.
+
+Clocks
+------
+
+=============  ==============  ==========================================
+clock          period          source
+=============  ==============  ==========================================
+``core_clk``   943.4 ps        port at the southwest corner (10 ns in shift)
+``axil_clk``   1,886.8 ps      clock gate on ``core_clk``
+``jtag_tck``   40 ns           port on the west edge, asynchronous
+=============  ==============  ==========================================
+
+``axil_clk`` is a gated branch of the core clock. Its gate is enabled by a
+register that samples ``clk_div_phase`` on every core edge. When that register
+has sampled ``clk_div_phase`` high at core edge ``n``, edge ``n+1`` passes to
+``axil_clk``. The GPU drives ``clk_div_phase`` high on alternate core cycles,
+distributed with the clock spine, so the AXI4-Lite master and the unit see the
+same 530 MHz edges. The phase register has no reset and is not on a scan chain,
+so ``axil_clk`` runs through every reset. Paths between the two domains are
+timed as synchronous, and the tree builder balances them.
+
+In ``shift`` mode the gate's test enable is ``scan_en``, so every core edge
+passes. In ``capture`` mode, the tester drives ``clk_div_phase`` high on
+alternate core cycles from the last shift edge through the capture burst, so
+an ``axil_clk`` path always gets two core periods.
+
+Resets
+------
+
+``core_rst_n`` and ``axil_rst_n`` each pass through two plain flops on their
+own clock, so both their assertion and their release are synchronous, and the
+synchronizer output is distributed as an ordinary timed path. In ``capture``
+and ``shift`` modes the synchronizer is bypassed and the reset pin drives the
+logic directly, so that the tester controls it. Every flop but the TAP's uses
+a synchronous reset, because the kit's scan flops have none. The TAP's flops
+take ``jtag_trst_n`` directly as an asynchronous reset for assertion and
+release, so the first TCK edge after release already moves the TAP.
+
+=================  ==========================================================
+reset alone        effect
+=================  ==========================================================
+``core_rst_n``     Every core-domain register is cleared: tags invalid (dirty
+                   tiles are lost), credits zero, link-up low, counters zero,
+                   and the configuration registers (enable and both base
+                   addresses) cleared. The depth-test ports are not ready.
+                   An AXI4-Lite access in flight completes normally; a write
+                   that lands while the core is in reset has no effect. After
+                   release each slice clears its mode cache for 256 cycles.
+``axil_rst_n``     The AXI4-Lite interface state is cleared and its ports
+                   accept nothing. Configuration registers keep their values,
+                   because they are reset by the core reset, so a dirty tile
+                   never moves to another base address. Depth traffic goes on.
+``jtag_trst_n``    The TAP goes to Test-Logic-Reset: the instruction is
+                   IDCODE and the test control register is cleared, which
+                   leaves every test mode and aborts a BIST run. After an
+                   aborted BIST run the core needs a core reset or an
+                   invalidate.
+=================  ==========================================================
+
+Modes
+-----
+
+==============  ===========================================  ===================
+mode            how it is set                                what is timed
+==============  ===========================================  ===================
+``func``        TAP test control register zero, ``scan_en``  functional paths
+                low
+``shift``       test control ``test_mode`` set, ``scan_en``  scan paths, lockup
+                high, core clock at 100 MHz                  latches
+``capture``     test control ``test_mode`` set, ``scan_en``  functional paths
+                low, clock at speed                          with test overrides
+``bist``        test control ``bist_enable`` set             BIST engines to the
+                                                             SRAMs at speed
+==============  ===========================================  ===================
+
+The test control bits come from a TAP register that is not on a chain. They
+change only while the core is idle and are treated as static. The BIST start
+is a TCK-domain level that toggles once per start; it passes through a
+two-flop synchronizer at the top and reaches all eight engines as one
+registered core-domain pulse. The done flag and the 24 pass or fail flags
+return to TCK through two-flop synchronizers, and their crossings are bounded
+by ``set_max_delay``.
+
+Test
+----
+
+Every flop except the TAP's, the reset synchronizers' and the clock phase
+register is a scan flop. Each slice has 16 chains of about 400 flops, stitched
+by placement and within 3% of one another in length, each ending in a lockup
+latch before its ``scan_out`` pin. The top has 8 chains. A lockup latch sits
+wherever a chain passes between the ``core_clk`` and ``axil_clk`` branches or
+crosses a partition edge. Clock gates are the kit's integrated clock gates,
+with their test enable on ``scan_en``.
+
+The memory BIST runs March C- on every macro of the unit at once:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
+all-zero and all-one words. That is 10 operations on each of 256 words, 2,560
+core cycles plus the engine's pipeline, or about 2.4 us. Each macro has a
+sticky fail flag. At the end of a run the slice invalidates its tags without
+writing anything back and clears its mode cache, so software flushes the cache
+before it starts BIST.

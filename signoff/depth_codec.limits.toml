@@ -1,0 +1,78 @@
+# Depth codec: the top level, with eight hardened codec slices.
+kind = "block"
+kit = "asap7"
+cells = 26000
+
+[limits]
+ir_drop_pct = 1.8
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+from_ns = "encode_start_ns"
+to_ns = "encode_end_ns"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "capture", "bist"]
+period_ns = 0.9434
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "axil_clk"
+modes = ["func", "capture", "bist"]
+period_ns = 1.8868
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "jtag_tck"
+modes = ["func", "shift", "capture", "bist"]
+period_ns = 40.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = "dt*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "mf*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.85]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 10
+
+[[goal]]
+figure = "encode_rate"
+value = "bench_encode_cycles_per_tile * bench_encoder_lanes"
+max = 64
