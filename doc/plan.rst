@@ -350,3 +350,119 @@ core cycles plus the engine's pipeline, or about 2.4 us. Each macro has a
 sticky fail flag. At the end of a run the slice invalidates its tags without
 writing anything back and clears its mode cache, so software flushes the cache
 before it starts BIST.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is sized from its macros and an estimate of its cells. The two
+256x128 macros are 16.72 by 84 um and the 256x64 macro is 16.72 by 42 um, so
+the macros take 3,511 um2. An estimate of 26,000 cells with about 6,400 scan
+flops gives about 4,700 um2 of cells after the clock tree and repair. At 54%
+utilization the core is then (3,511 + 4,700) / 0.54 = 15,200 um2, which as a
+1:1.5 rectangle is about 100 um wide and 150 um tall. The first synthesis
+replaces the cell estimate, and the outline is set from it.
+
+=================  ===========================================================
+slice side         contents
+=================  ===========================================================
+north              crossbar pins (about 570) on M3 and M5
+south              memory-fabric pins (about 310)
+west               clock near the north end, control, scan and BIST pins
+west interior      one 256x128 macro, mirrored so that its pins face the centre
+east interior      the other 256x128 macro, pins facing the centre, with the
+                   256x64 macro below it near the memory port
+=================  ===========================================================
+
+The data flow runs from north to south through the middle: requests enter at
+the north edge, the tile store sits on both sides, and the encoder, decoder
+and memory port lie between the macros towards the south edge. Lanes 0 to 3
+use the west macro (bits [127:0] of a row) and lanes 4 to 7 the east one.
+
+Slices route signals on M1 to M6 and carry their supply straps up to M7,
+which are their supply pins.
+
+Top
+~~~
+
+The top places two rows of four slices around a horizontal crossbar strip of
+about 55 um. The north row is mirrored about the x axis, so its crossbar side
+faces the strip and its memory side faces the north edge. Four channels of
+12 um, one west of each slice column, hold no cells. The clock, control and
+test wires of the slice to the east of a channel run through it from drivers
+in the strip, and its scan wires come in from the die edge at the channel's
+mouth. The die is then about 4 x 100 + 4 x 12 = 450 um wide and
+2 x 150 + 55 + 10 = 365 um tall.
+
+The strip is sized for its wires rather than its cells. Each depth port's
+broadcast and return bus carry 2 x (256 + control) wires across the whole
+strip, about 1,100 horizontal wires, beside the configuration broadcast and a
+narrow status bus. The horizontal layers M2, M4 and M6 give about 1,500,
+1,100 and 850 tracks across 55 um, because the top has no other horizontal
+layer over the slices.
+
+===========================  ================================================
+top edge                     ports
+===========================  ================================================
+east                         ``dt0_``, ``dt1_``
+north, south                 ``mf0_`` to ``mf3_`` above the north row,
+                             ``mf4_`` to ``mf7_`` below the south row, each
+                             beside its slice
+west                         ``axil_``, ``jtag_``, the top's ``scan_`` ports,
+                             ``clk_div_phase``, resets
+north and south, at the      each slice's 32 scan ports
+channel west of each slice
+southwest corner             ``core_clk``
+===========================  ================================================
+
+The top routes signals on M1 to M7 and carries a power mesh on M8 and M9.
+Power bumps sit on a 50 um grid, VDD and VSS alternating in a checkerboard.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock runs from the southwest corner on M7 to the centre of the
+strip, then as a balanced tree to the eight slice clock pins and the strip's
+registers. The top's tree is balanced at the registers, not at the pins: each
+slice clock pin is reached earlier than the top's registers by the slice's own
+insertion delay, as the routed slice reports it. We plan 350 ps for the top's
+part and 200 ps for the slice's at the slow corner, against a cap of 590 ps on
+the insertion delay and 100 ps on the skew over every core register of the
+unit, slices included, at every corner.
+
+Budgets
+-------
+
+===================  ==========================================================
+item                 budget
+===================  ==========================================================
+setup                SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty; paths to and
+                     from the SRAMs carry a further 10%, because the macros
+                     have a typical view only
+hold                 SS and FF, 8 ps uncertainty
+top ports            depth 375 ps, memory 500 ps, AXI4-Lite 850 ps of external
+                     delay, each against its own clock; other ports 40% of
+                     their clock
+slice ports          registered at the pin; external delay of 75% of the
+                     period, so the slice's share is at most 236 ps
+crossing paths       943 - 28 (uncertainty) - 40 (clock offset between levels)
+                     - 25 (OCV) - 236 (slice) = 614 ps for the top's share
+hit latency          at most 10 cycles from an accepted request beat to the
+                     first return beat
+rate                 ``encode_cycles_per_tile`` x ``encoder_lanes`` at most 64
+clock                insertion at most 590 ps (350 top, 200 slice), skew at
+                     most 100 ps
+static IR drop       3% per rail at 1.25 times the workload's power: 0.75%
+                     inside a slice and 2.25% from the bumps to the slice pins,
+                     so 0.6% and 1.8% at the workload's own power
+macro power          6 mW per 256x128 and 3 mW per 256x64 macro
+threshold voltage    SLVT at most 28% of cells
+hold buffers         under 10% of cell area
+===================  ==========================================================
+
+The workload is the flush of full dirty caches of two-plane tiles on all
+eight slices at once. The testbench prints ``encode_start_ns`` and
+``encode_end_ns`` around it, with the caches loaded before the window and no
+other traffic inside it, and these figures bound the power window.

@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each row gives a failing case found that way, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Bench runs are named by their plusargs (see the testbench's README).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's SRAM model ORs each write into the stored word. A tile
+       written with 0xFFFFFFFF and then with 0x3F000000 reads back
+       0xFFFFFFFF, and March C- fails every macro.
+     - blocker
+     - The project's own model of each macro overwrites the word and gives
+       read data only in the cycle after a read. Both sign-off
+       configurations name it.
+     - ``test=formats`` (rewrite with a smaller value); ``test=bist``
+   * - R2
+     - A single 384-bit packer buffer cannot hold both compressed forms until
+       row 7 decides between them, so a victim would be read twice and the
+       rate halved.
+     - serious
+     - 256-bit one-plane and 384-bit two-plane buffers are built at once; the
+       memory port's request buffer holds at least four beats; only a raw
+       victim is read twice.
+     - ``test=workload`` (8 cycles a tile); ``test=formats`` (plane break in
+       row 7)
+   * - R3
+     - Two tile writes interleaved on one port deadlock when each slice locks
+       on its first transfer.
+     - serious
+     - The eight beats of a write are consecutive on their port. The
+       interface states it and the bench asserts it.
+     - bench assertion; ``test=ports`` (crossed writes on both ports)
+   * - R4
+     - The mode cache's valid bits are in SRAM, which no reset clears, so the
+       first miss after reset reads an unknown mode.
+     - minor
+     - The slice writes all 256 words to zero after a core reset, an
+       invalidate and a BIST run, with its ports not ready.
+     - ``test=core_reset`` (access in the first cycle after reset); four-state
+       reset check
+   * - R5
+     - Steady depth traffic cannot keep eight slices encoding a tile every 8
+       cycles.
+     - minor
+     - The sustained workload is a flush of full dirty caches; steady figures
+       of 16 and 24 store cycles a tile are stated.
+     - ``test=workload``
+   * - R6
+     - A reset on the ``axil_clk`` gate's enable register stops ``axil_clk``
+       during a core reset or doubles its rate, so an AXI4-Lite read is
+       answered twice or a write never.
+     - serious
+     - The phase register has no reset and is on no chain.
+     - ``test=core_reset`` (core reset during an AXI4-Lite read and write)
+   * - R7
+     - A core reset in mid-traffic clears the credit counter while the fabric
+       still holds entries; stale fill beats later pair with a new read.
+     - serious
+     - Link-up handshake: a fall of link-up cancels the responses and credits
+       of every earlier request; the fabric grants full credits when it
+       rises, and the slice starts from zero.
+     - ``test=core_reset`` (fill and raw eviction in flight)
+   * - R8
+     - The single-ported tile store makes steady traffic 16 to 24 cycles a
+       tile, so a rate goal on steady traffic could never read 8.
+     - serious
+     - Rate and power are defined on the flush.
+     - ``test=workload``; rate goal
+   * - R9
+     - An unsynchronized BIST start reaches the engines on different core
+       edges, and a good macro fails; leaving BIST leaves tags that describe
+       overwritten tiles.
+     - serious
+     - One two-flop synchronizer and one registered core pulse to all
+       engines; done and flags synchronized back to TCK and bounded by
+       ``set_max_delay``; the slice invalidates its tags at the end of a run.
+     - ``test=bist`` (func, then BIST, then func); BIST on the routed
+       netlists
+   * - R10
+     - A TCK-clocked synchronizer on ``jtag_trst_n`` makes the TAP ignore the
+       first TMS edges after release.
+     - serious
+     - The TAP's flops take ``jtag_trst_n`` directly.
+     - ``test=bist`` (TAP access in the first TCK cycle after reset)
+   * - R11
+     - A top tree balanced at the slice clock pins leaves every slice
+       register about 150 ps behind the top's registers, failing the 100 ps
+       skew cap and hold at the nearest slices.
+     - blocker
+     - The top's tree is balanced at the registers, reaching each slice pin
+       earlier by the slice's insertion delay.
+     - flat timing script (insertion delay and skew at every corner)
+   * - R12
+     - Boundary shares that add to one period leave nothing for uncertainty,
+       the clock offset between levels and OCV.
+     - serious
+     - Slice ports 75% external, offset between levels at most 40 ps, top
+       share 614 ps.
+     - flat timing script on every crossing path
+   * - R13
+     - The slice's north edge had room for 560 pins, while arbitration of both
+       ports inside the slice needs 820 to 1,100.
+     - minor
+     - Arbitration sits in the strip beside each slice, so the slice has one
+       request and one return stream, about 570 pins.
+     - floorplan check (pin sides and counts)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset asserted asynchronously just before a clock edge reaches
+       synchronous-reset flops as a data input: some see it at that edge and
+       some do not, so a request buffer pointer may reset while its count and
+       link-up do not, and stale data is written to memory.
+     - serious
+     - Both edges of each reset pass through two plain flops on their own
+       clock, and the output is distributed as an ordinary timed path.
+     - ``test=core_reset``; timing of the reset paths in every mode
+   * - S2
+     - A requester that stops taking returns until its own write is accepted
+       hangs both ports, because the write waits behind reads that wait for
+       return space.
+     - serious
+     - The interface requires that a requester accepts returns independently
+       of its requests and sends a read only with room for its eight rows.
+     - bench requesters obey the rule; ``test=ports``
+   * - S3
+     - A read issued before a core reset shorter than the memory latency is
+       answered after link-up rises, and a fabric that only drops responses
+       while link-up is low pairs it with a new read.
+     - serious
+     - The interface states that a fall of link-up cancels the responses and
+       credits of every earlier request, including late ones.
+     - ``test=core_reset`` (reset shorter than the memory latency);
+       protocol model
+   * - S4
+     - An AXI4-Lite reset alone clears the base addresses under dirty tiles,
+       and an eviction then writes to another surface.
+     - serious
+     - The configuration registers are reset by the core reset only.
+     - ``test=axil_reset``
+   * - S5
+     - A scanned phase register loaded with 1 lets two ``axil_clk`` edges
+       943 ps apart through the gate at capture.
+     - serious
+     - The phase register is on no chain, and the tester drives
+       ``clk_div_phase`` alternately from the last shift edge through
+       capture.
+     - scan chain check (the phase register is on no chain)
+   * - S6
+     - A flush can report completion while two rows of an accepted write
+       still wait in the crossbar, so memory receives a mixed tile.
+     - serious
+     - A flush covers every beat accepted before the command: the top stops
+       new transfers, drains the crossbar and the slices' held transfers, and
+       only then flushes.
+     - ``test=flush``
