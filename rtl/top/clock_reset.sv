@@ -1,0 +1,46 @@
+// AXI4-Lite clock gate and the two reset synchronizers
+module clock_reset (
+  input  logic core_clk,
+  input  logic clk_div_phase,
+  input  logic core_rst_n,
+  input  logic axil_rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  output logic axil_clk,
+  output logic core_reset_n,
+  output logic axil_reset_n
+);
+
+  logic phase;
+  logic core_sync_n;
+  logic axil_sync_n;
+
+  // The phase register has no reset, so axil_clk runs through every reset.
+  always_ff @(posedge core_clk) begin
+    phase <= clk_div_phase;
+  end
+
+  clock_gate u_axil_gate (
+    .clk         (core_clk),
+    .enable      (phase),
+    .test_enable (scan_en),
+    .gated_clk   (axil_clk)
+  );
+
+  reset_sync u_core_sync (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_sync_n)
+  );
+
+  reset_sync u_axil_sync (
+    .clk       (axil_clk),
+    .rst_in_n  (axil_rst_n),
+    .rst_out_n (axil_sync_n)
+  );
+
+  // the tester drives the resets directly in scan and capture
+  assign core_reset_n = test_mode ? core_rst_n : core_sync_n;
+  assign axil_reset_n = test_mode ? axil_rst_n : axil_sync_n;
+
+endmodule
