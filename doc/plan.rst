@@ -466,3 +466,80 @@ The workload is the flush of full dirty caches of two-plane tiles on all
 eight slices at once. The testbench prints ``encode_start_ns`` and
 ``encode_end_ns`` around it, with the caches loaded before the window and no
 other traffic inside it, and these figures bound the power window.
+
+Protocol models
+---------------
+
+The memory-port protocol and the slice's pipeline are model-checked with two
+Murphi models, run by ``make -C model model``. Both are cut to the smallest
+size at which requests collide: two tiles share the slice's single way and
+its single mode word, so every miss evicts and every mode update lands in the
+fetched word. A tile's contents are one of two values, and the value decides
+the form (raw takes two beats, compressed one), so a fill decoded with a stale
+mode reads as corrupt. The credit count is 2.
+
+==========================  ===========================  ==========  ========
+make target                 size                         states      time
+==========================  ===========================  ==========  ========
+``memory_port``             both depth ports, one core   61,894,054  130 s
+                            reset at any point, flush
+``memory_port_progress``    as above without the reset,  4,622,374   64 s
+                            every state must reach idle
+``slice_pipeline``          one port, two rows a tile,   555,578     23 s
+                            one rule firing a cycle
+==========================  ===========================  ==========  ========
+
+Times are with 8 threads.
+
+The message model holds the two depth-test ports with one waiting transfer
+each, the slice serving one transfer at a time, its request buffer (2
+entries), credits, the fabric's in-order queue and memory. A message that the
+receiving state does not expect is an error: a response beat with no read
+outstanding or out of order, a credit beyond the count, or a request that
+overflows the fabric. The pipeline model runs the slice cycle by cycle with
+its tag (valid, dirty, busy), tile store (one row access a cycle), mode cache,
+encoder and second read of a raw victim, request buffer, response buffer with
+its room rule, decoder and return register, against a fabric and a return
+port that may stall in any cycle.
+
+Both check that a tile never has two dirty copies, that a read returns the
+last write in the serialization order and never a mix of rows, that memory
+holds the last write of every tile with no copy in flight, that credits are
+conserved, and that no state is stuck. After a core reset, a tile that was
+dirty or whose write-back had not fully reached the fabric is no longer
+checked, because its slot may hold a mix of old and new beats.
+
+The models leave out invalidate, BIST, the mode-cache clear after reset (the
+cache simply starts empty), conflicts between mode groups in one mode-cache
+word, more than one way, the replacement policy, two transfers waiting on one
+port (port order holds by construction), counters, hit latency and the
+crossbar between slices. The pipeline model has no core reset, which the
+message model covers.
+
+To close the models we had to fix the following, and each has a make target
+(``broken-*``) that is expected to fail without it:
+
+* A victim's mode update must reach the request buffer and the mode cache
+  either before a miss of its group looks up the mode cache, or after the
+  word that the miss fetched has been installed. An update made while the
+  fetch is outstanding finds no word, the fetch (sent first) then installs the
+  old mode, and a later fill of the victim is decoded in the wrong form. The
+  models let the victim's rows be read during the fetch and hold back only
+  its mode update.
+* Victims are queued one after another, and none is dropped, even when a
+  transfer finishes while its victim still waits for credits. The models hold
+  one victim and make the next tag lookup wait until its mode update has been
+  queued.
+* A raw victim's way is not written until the victim's second read is done,
+  and a write takes its first beat only when its way is free, because the
+  eight beats then arrive without a gap.
+* After ``link_up`` falls, writes already sent to the fabric are performed
+  and reads produce nothing. When ``link_up`` rises the fabric may still hold
+  up to a full credit count of those writes besides the new grant, so its
+  buffer holds twice the credit count (or it drains before it grants).
+
+The models also confirm that the slice depends on the fabric's cancelling of
+late responses, since a stale beat is indistinguishable from a new one, and
+on the requester's rule of accepting returns while its own write waits. With
+one transfer at a time a lookup never sees a busy tag. Each counterexample is
+a case in *Reference model*, section *Cases for the testbench*.
