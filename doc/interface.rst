@@ -42,7 +42,8 @@ port                       dir   width  description
                                         address, 32-bit data, no PROT
 ``jtag_tck``               in    1      TAP clock, 25 MHz, asynchronous
 ``jtag_trst_n``            in    1      TAP reset, active low, asynchronous
-``jtag_tms``, ``jtag_tdi``  in   1      TAP mode select and data in
+``jtag_tms``               in    1      TAP mode select
+``jtag_tdi``               in    1      TAP data in
 ``jtag_tdo``               out   1      TAP data out, changes on falling TCK
 ``scan_en``                in    1      scan shift enable
 ``scan_in``                in    136    chain inputs
@@ -119,8 +120,10 @@ same address returns the written data.
 
 ``link_up`` is low while the slice is in reset. When it falls, the fabric
 cancels the responses and the credits of every earlier request, including
-responses that memory returns after ``link_up`` has risen again. When it
-rises, the fabric grants the port its full credit count.
+responses that memory returns after ``link_up`` has risen again. Writes that
+the fabric had accepted before the fall are still performed. When it rises,
+the fabric grants the port its full credit count, so its buffer holds twice
+that count, or it drains the old writes before it grants.
 
 AXI4-Lite registers
 -------------------
@@ -144,8 +147,12 @@ offset  name                type  fields
 ======  ==================  ====  ==========================================
 
 ``CONTROL``, ``DEPTH_BASE`` and ``MODE_BASE`` are reset by the core reset,
-not by ``axil_rst_n``. While the core is in reset, writes to them have no
-effect.
+not by ``axil_rst_n``, and a core reset must last at least two core cycles.
+While the core is in reset, writes to them have no effect.
+``COUNTER_SELECT`` is reset by ``axil_rst_n``. With ``CONTROL[0]`` low the
+depth-test ports close at the next transfer boundary. ``STATUS`` and
+``COUNTER_VALUE`` show the slices' state two core cycles late. The write
+address is taken before the write data, and no ready depends on a valid.
 
 ======  =====================================
 index   counter
@@ -169,6 +176,7 @@ started transfers finish and the crossbar drain, and then tells every slice
 to flush. A slice finishes the transfers it holds, then writes back every
 dirty tile and marks it clean; tiles stay valid. An invalidate drains the same
 way, then drops every tile without writing it back and clears the mode cache.
+A ``COMMAND`` write with both bits set flushes and then invalidates.
 ``STATUS[8]`` is high from the ``COMMAND`` write until every slice has
 finished, and the ports accept new transfers after it falls. A write to
 ``COMMAND`` while ``STATUS[8]`` is high is ignored.
@@ -189,6 +197,10 @@ BIST_START    0011    1     Update-DR with a 1 starts a BIST run
 BIST_STATUS   0100    25    [0] done, [3S+M+1] fail of macro M of slice S
 BYPASS        1111    1     \
 ============  ======  ====  =================================================
+
+Update-IR and Update-DR take effect on the falling edge of TCK, and TDO is
+driven low outside the shift states, because the port has no tristate.
+Test-Logic-Reset also clears the test control register.
 
 Macro 0 is the west tile-store SRAM, macro 1 the east one and macro 2 the mode
 cache. The done flag and the fail flags are cleared by the next start. BIST
@@ -240,7 +252,7 @@ port                   dir   width  description
 =====================  ====  =====  ============================================
 
 The slice's arbiter in the top's crossbar strip presents a tile transfer
-beat by beat. The slice accepts a write's eight beats without a gap once it
+beat by beat, and holds each beat stable until it is accepted. The slice accepts a write's eight beats without a gap once it
 has accepted the first, and the arbiter switches ports only between
 transfers. A return that the slice has started is sent to the end before the
 next one, and ``xb_rsp_ready`` is the return port's grant.

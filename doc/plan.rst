@@ -191,6 +191,9 @@ The decoder receives the beats of the compressed tile and rebuilds one row a
 cycle from row 0. Mode ``2'b11`` is fetched and decoded as raw (16 beats), and
 counts as a decode error in the slice's counter. Decoding is defined for every
 bit pattern, so a corrupt tile gives wrong depth but never stalls the slice.
+The decoder ignores the bits above the used ones (218 to 255 of one plane,
+340 to 383 of two planes). Where an out-of-range break makes a plane own a
+pixel that stores no residual, that pixel takes a zero residual.
 
 Slice operation
 ---------------
@@ -211,17 +214,33 @@ mode cache           direct mapped, 256 words on one 256x64 SRAM
 BIST engine          March C- on the three macros at the core clock
 ===================  =========================================================
 
-A read that hits returns its eight rows from the tile store. A read that
-misses looks up the tile's mode (fetching the mode entry on a mode-cache miss),
-evicts a victim if no way is free, reads the compressed tile from memory and
-decodes it into the tile store, returning rows as they are written. A tag that
-is being filled is busy, and requests to it wait. A full-tile write hits in
-place or allocates a way without a fill.
+The slice serves one tile transfer at a time, in the order its arbiter
+presents them. A read that hits returns its eight rows from the tile store.
+A read that misses first sends any victim that it needs to memory, then looks
+up the tile's mode (fetching the mode entry on a mode-cache miss), reads the
+compressed tile from memory and decodes it into the tile store, returning
+rows as they are written. Because a transfer never overlaps another, no
+lookup can see a tile in the middle of its fill, and the tags need no busy
+bit. A full-tile write always goes to a clean or free way without a fill; if
+the tile was already cached, the old copy is dropped when the write starts.
+
+The victim is the first invalid way, else the first clean way that has not
+been used since the reference bits were last cleared, else the first clean
+way. A dirty tile is evicted only when all 32 ways are dirty and a transfer is
+waiting, so a full dirty cache stays full until a flush. Each access sets its
+way's reference bit, and when all bits would be set the others are cleared.
 
 An eviction or a flush reads the victim's rows once, encodes them into both
 compressed forms and sends the smaller one that fits, followed by a one-byte
-write of the tile's mode. A raw victim keeps its slot and is read from the
-tile store a second time to send it. A clean victim is dropped.
+write of the tile's mode. A raw victim keeps its way in the tile store until
+it has been read a second time to send it. A clean victim is dropped.
+Victims are queued in order and none is dropped, and a victim's mode update
+is queued before the next transfer looks up the mode cache, so a mode fetch
+can never install a mode older than an update of the same group.
+
+The memory port holds a request buffer of four beats behind its pin register
+and a response buffer of 16 beats, so that a raw fill always fits. Address
+arithmetic wraps modulo 2\ :sup:`32`.
 
 The mode cache has 256 words, indexed by ``local[11:4]``. A word holds the 16
 modes of a group in bits ``[31:0]`` (tile ``j`` in ``[2j+1:2j]``), the tag
@@ -238,10 +257,12 @@ The tile store allows one row access a cycle for both macros together. A flush
 of a full dirty cache codes a tile every 8 cycles with 8 lanes, or 32 tiles in
 256 cycles. That flush on all eight slices at once is the sustained workload
 behind the rate and power targets: ``encode_cycles_per_tile`` times
-``encoder_lanes`` must not exceed 64. In steady depth-test traffic a slice
-needs 16 store cycles a tile for a write that evicts a dirty victim and 24 for
-a read miss that is later written back, so steady traffic is bounded by the
-store and the two ports, not by the encoder.
+``encoder_lanes`` must not exceed 64. In steady depth-test traffic the tile store
+alone would allow 16 store cycles a tile for a write that evicts a dirty
+victim and 24 for a read miss that is later written back. Because the slice
+serves one transfer at a time, a write that evicts a dirty two-plane victim
+takes about 25 cycles, a write hit 9 and a read hit 10, so steady traffic is
+bounded by the slice and the two ports, not by the encoder.
 
 Hit latency
 ~~~~~~~~~~~
@@ -291,7 +312,9 @@ release, so the first TCK edge after release already moves the TAP.
 reset alone        effect
 =================  ==========================================================
 ``core_rst_n``     Every core-domain register is cleared: tags invalid (dirty
-                   tiles are lost), credits zero, link-up low, counters zero,
+                   tiles are lost, and a tile whose write-back was cut short
+                   has undefined memory contents), transfers and returns in
+                   flight are dropped, credits zero, link-up low, counters zero,
                    and the configuration registers (enable and both base
                    addresses) cleared. The depth-test ports are not ready.
                    An AXI4-Lite access in flight completes normally; a write
@@ -336,7 +359,8 @@ Test
 ----
 
 Every flop except the TAP's, the reset synchronizers' and the clock phase
-register is a scan flop. Each slice has 16 chains of about 400 flops, stitched
+register is a scan flop. Each slice has about 10,150 flops, so its 16 chains
+hold about 635 flops each, stitched
 by placement and within 3% of one another in length, each ending in a lockup
 latch before its ``scan_out`` pin. The top has 8 chains. A lockup latch sits
 wherever a chain passes between the ``core_clk`` and ``axil_clk`` branches or
