@@ -1196,17 +1196,29 @@ module depth_codec_tb;
 
     updates_before = mode_updates;
     fabric_first_write_time = 0.0;
+    for (int s = 0; s < 8; s++) begin
+      first_update_time[s] = 0.0;
+      last_update_time[s] = 0.0;
+    end
     u_axil.write(REG_COMMAND, COMMAND_FLUSH);
     started = u_axil.landed_time;
     wait_command_done("flush", 1);
     finished = fabric_write_time;
-    per_tile = (finished - started) / period_ns / 32.0;
+    // The rate is the spacing of tile completions in the sustained flush: each
+    // slice's mode updates, first to last, over its 31 intervals. The slowest
+    // slice counts. The power window also holds the command and drain latency.
+    per_tile = 0.0;
+    for (int s = 0; s < 8; s++) begin
+      real slice_per_tile;
+      slice_per_tile = (last_update_time[s] - first_update_time[s]) / period_ns / 31.0;
+      if (slice_per_tile > per_tile) per_tile = slice_per_tile;
+    end
     $display("FIGURE encode_start_ns %0.3f", started);
     $display("FIGURE encode_end_ns %0.3f", finished);
     $display("FIGURE encode_cycles_per_tile %0.2f", per_tile);
     $display("FIGURE encoder_lanes 8");
-    $display("NOTE first write-back beat %0.1f cycles after the command, then %0.2f cycles a tile",
-             (fabric_first_write_time - started) / period_ns, (finished - fabric_first_write_time) / period_ns / 31.0);
+    $display("NOTE first write-back beat %0.1f cycles after the command; window %0.2f cycles a tile",
+             (fabric_first_write_time - started) / period_ns, (finished - started) / period_ns / 32.0);
     if (mode_updates - updates_before != 256) fail($sformatf("flush wrote back %0d tiles, expected 256", mode_updates - updates_before));
     check_quiet_fabric();
     scoreboard::settle_flushed(64'h7FFF_FFFF_FFFF_FFFF);

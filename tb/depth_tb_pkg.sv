@@ -734,6 +734,8 @@ package depth_tb_pkg;
   int      mode_updates = 0;
   realtime fabric_write_time = 0.0;
   realtime fabric_first_write_time = 0.0;
+  realtime first_update_time [8];
+  realtime last_update_time [8];
   longint  fabric_write_cycle = 0;
   longint  update_cycle [int];
   int      evictions_started [8];

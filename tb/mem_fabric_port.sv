@@ -136,6 +136,8 @@ module mem_fabric_port #(
       default:  counter_model::count(SLICE, COUNT_RAW);
     endcase
     mode_updates++;
+    if (first_update_time[SLICE] == 0.0) first_update_time[SLICE] = $realtime;
+    last_update_time[SLICE] = $realtime;
   endfunction
 
   function automatic void request();
