@@ -1,0 +1,115 @@
+# Depth codec top settings, by stage
+
+set threads 8
+set netlist  $::env(NETLIST)
+set sdc_file $::env(SDC_FILE)
+set vt_flavours {L R SL}
+set slice_build $::env(SLICE_BUILD)
+set macro_lefs [list $slice_build/codec_slice.lef]
+set macro_libs [dict create \
+  slow [list $slice_build/codec_slice_slow.lib] \
+  fast [list $slice_build/codec_slice_fast.lib]]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICGx*DC*}
+set clock_wire_layer M5
+
+# floorplan: two rows of four slices around the crossbar strip, the north
+# row mirrored so that both rows face the strip with their crossbar side
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set channel 11.0
+set strip 55.08
+set edge_room 4.32
+regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read [open $slice_build/codec_slice.lef]] -> slice_width slice_height
+
+# A column as wide as a channel east of the last slice brings the depth-test
+# ports' wires to the strip.
+set die_size [list \
+  [expr {2 * $core_margin + 4 * ($slice_width + $channel) + $channel}] \
+  [expr {2 * ($core_margin + $edge_room + $slice_height) + $strip}]]
+
+# the slices fill about three quarters of the die
+set utilization 0.76
+set growth 1.0
+set aspect 1.0
+set macro_halo 1.08
+# rows in the channels are cut away by the side halo of the slices
+set macro_pin_halo [expr {$channel + 0.5}]
+set macro_places {}
+set pin_sides {}
+for {set slice 0} {$slice < 8} {incr slice} {
+  set column [expr {$slice % 4}]
+  set north [expr {$slice < 4}]
+  # on the grid of the M3 and M5 pins across x, and of the M4 pins up y
+  set x [expr {$core_margin + $channel + $column * ($slice_width + $channel)}]
+  set x [expr {round($x / 0.144) * 0.144}]
+  set y [expr {$north ? $core_margin + $edge_room + $slice_height + $strip : $core_margin + $edge_room}]
+  set y [expr {round($y / 0.048) * 0.048}]
+  lappend macro_places [list codec_slice "*g_slice*${slice}*u_slice" [expr {$north ? "MX" : "R0"}] at $x $y]
+
+  # memory port beside the slice, scan ports at the mouth of the channel west of it
+  set edge [expr {$north ? "top" : "bottom"}]
+  lappend pin_sides [format "%s:%.2f-%.2f" $edge $x [expr {$x + $slice_width}]] {M3 M5} [list mf${slice}_*]
+  set scan_ports {}
+  for {set bit [expr {16 * $slice}]} {$bit < 16 * $slice + 16} {incr bit} {
+    lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  lappend pin_sides [format "%s:%.2f-%.2f" $edge [expr {$x - $channel}] $x] {M3 M5} $scan_ports
+}
+set top_scan_ports {}
+for {set bit 128} {$bit < 136} {incr bit} {
+  lappend top_scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend pin_sides right {M4 M6} {dt0_* dt1_*}
+lappend pin_sides left {M4 M6} [concat {axil_* jtag_* clk_div_phase core_rst_n axil_rst_n scan_en} $top_scan_ports]
+lappend pin_sides left:0-10 {M4 M6} {core_clk}
+set clock_port core_clk
+set channels 1
+
+# power grid: the mesh on M8 and M9 feeds the slices' M7 straps
+set supply_pins M9
+set grid_straps {
+  M5 0.12  5.4  0.30
+  M6 0.288 5.4  0.513
+  M7 0.544 10.8 2.0
+  M8 1.6   25.0 5.0
+  M9 1.6   25.0 5.0
+}
+set grid_cut_pitch {M6 M7 {0.34 0.08} M8 M9 {0.114 0.114}}
+set macro_grid_layers {M7 M8}
+
+# scan: the TAP, the reset synchronizers and the clock phase register stay
+# plain; the TCK side of the BIST status synchronizers counts as the TAP's
+set chains 8
+set chain_base 128
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*u_jtag_tap.* *u_bist_sync.u_status_sync.* *u_clock_reset.u_core_sync.*
+  *u_clock_reset.u_axil_sync.* *u_clock_reset.phase*}
+set scan_clocks {core_clk axil_clk}
+set clock_groups {axil_clk *u_axil_gate*}
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_enable scan_en
+set max_chain_spread 0.03
+
+# placement
+set place_density 0.6
+set placed_setup_margin 0
+set max_signal_layer M7
+set min_signal_layer M2
+set min_clock_layer M4
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set leaf_macros {}
+set hold_margin 10
+
+# route
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,83 @@
+# Settings, threads and timing libraries, read by every stage
+
+set design $::env(DESIGN)
+set build  $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+source $flow_dir/$design.tcl
+set_thread_count $threads
+
+# libraries, slow corner for setup and fast for hold; a timing view's
+# session loads its own corner alone
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners $::env(VIEW_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  foreach flavour $vt_flavours {
+    set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+    foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $pattern $vt $tag]
+    }
+  }
+  foreach view [dict get $macro_libs $corner] {
+    read_liberty -corner $corner $view
+  }
+}
+
+# technology, cells and macros, for a session that starts from a netlist or a DEF
+proc read_lefs {} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $::vt_flavours {
+    read_lef $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+# opens a stage's database with its constraints and wire values
+proc open_stage {name} {
+  read_db $::build/$name.odb
+  read_sdc $::sdc_file
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_dont_use $::dont_use
+}
+
+# clock group of a register: the gate of a group it sits behind, or the
+# clock port its clock pin traces back to through buffers and other gates
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return unclocked
+    }
+    foreach {group pattern} $::clock_groups {
+      if {[string match $pattern [$driver getName]]} {
+        return $group
+      }
+    }
+    set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    if {[$driver findITerm $input] eq "NULL"} {
+      return unclocked
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  return unclocked
+}

@@ -1,0 +1,17 @@
+run,level,netlist,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+r01,codec_slice,stand-in,6_detail_place (check failed),,,,,,,hard keep-outs over endcaps: DPL-0033
+r02,codec_slice,stand-in,6_detail_place,-405.8,-332383.5,-9.8,0,,8256,worst at scan_out; functional worst -100.5
+r03,codec_slice,stand-in,6_detail_place,-65.1,-116415.3,-10.6,0,,8233,scan ports out of the functional budgets (experiment)
+r04,codec_slice,stand-in,7_clock_tree,-407.1,-348012.4,10.4,,,8390,latency 115 to 236 ps at the slow corner
+r05,depth_codec,synthesized top RTL,1_floorplan (failed),,,,,,,MPL-0005: mirrored slice pins off the M6 tracks
+r06,depth_codec,synthesized top RTL,6_detail_place,-235.7,-21283.7,-19.4,4,,137438,worst at scan_out; functional worst -79.2 at slice scan_en
+r07,codec_slice,stand-in,6_detail_place,-405.8,-332381.6,-9.8,0,,8256,grid with M5 at 2.7 um and M7 at 5.4 um: static drop 0.28 % VDD and 0.42 % VSS (was 0.56 % and 0.63 %)
+r08,depth_codec,synthesized top RTL,6_detail_place,-230.6,-21914.7,-16.3,1,,137413,on the r07 slice abstract
+r09,codec_slice,stand-in,7_clock_tree,-401.0,-285826.1,7.7,,,8499,utilization 54 %; latency 113 to 236 ps at the slow corner with derates
+r10,depth_codec,synthesized top RTL,6_detail_place,-191.4,-20421.4,-16.4,13,,137385,slice abstract with hard keep-outs and the r07 grid; functional worst at slice scan_en
+r11,codec_slice,synthesized slice RTL,6_detail_place,-404.4,-435688.6,-9.6,0,,11996,scan ports in the functional budgets; functional worst -102.9 (430 ends); scan_en -90.6 (10055 ends)
+r12,codec_slice,synthesized slice RTL,6_detail_place,20.0,0.0,-9.5,0,,11934,scan ports keep the whole period at the functional clock; scan inputs +203.5; outputs +243.1
+r13,codec_slice,synthesized slice RTL,7_clock_tree,-8.7,-8.7,9.9,0,,12236,SLVT x6f to x24 tree with SRAM clocks on leaves: CTS latency 199.1 to 217.5 ps (224.2 to 242.2 with x4 to x12); 200.4 ps mean at SS
+r14,codec_slice,synthesized slice RTL,9_detail_route,0.2,0.0,11.1,0,0,12403,repair on extracted wires; global route -12.2 and +5.8 hold; insertion 199.6 ps mean at SS (189.7 to 227.2); 4365 hold buffers (4.0 % of cell area)
+r15,depth_codec,synthesized top RTL,6_detail_place,-738.9,-96158.6,-15.0,0,,197479,on slice views at global route; functional worst +40.2; scan_en -738.9; scan_out -204.2; slew misses after setup repair
+r16,depth_codec,synthesized top RTL,6_detail_place,-599.3,-90537.6,-15.3,0,,197534,on routed slice views; second repair_design; functional worst +53.2; scan inputs -599.3; scan outputs -137.9; 3 slew misses under 7 ps
