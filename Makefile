@@ -1,0 +1,105 @@
+# Depth codec: synthesis, layout, benches and sign-off. `make ci` is the test that CI runs.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+LEVELS := codec_slice depth_codec
+
+# Constraints that the layout flow reads: every mode's paths at the functional period, scan ports free
+SLICE_SDC := constraints/codec_slice/flow.sdc
+TOP_SDC := constraints/depth_codec/flow.sdc
+
+include tools/tools.mk
+-include flow/layout.mk
+-include tb/bench.mk
+
+.PHONY: help model ci lock function early layout-check \
+	$(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+help:
+	@echo "make synth | equiv | function | early | ci"
+
+# build/ may be a link to a cache folder that does not exist yet
+build:
+	mkdir -p $$(readlink -m build)
+
+# Reference model, its cases and the protocol models
+model:
+	$(MAKE) -C model
+
+model-%:
+	$(MAKE) -C model $*
+
+# Sign-off runs. The verdict is the last line; --only and --early runs end in SIGNOFF PARTIAL at best,
+# and exit non-zero on a failed check.
+SIGNOFF_JOBS ?= 4
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The two levels' runs go side by side; the top's mutants take the longer
+FUNCTION_JOBS_codec_slice ?= 5
+FUNCTION_JOBS_depth_codec ?= 10
+
+# $(1) configuration, $(2) options, $(3) out folder, $(4) cores
+define signoff_run
+	mkdir -p $(dir $(3))
+	signoff run $(1) $(2) -j $(or $(4),$(SIGNOFF_JOBS)) --out $(3) > $(3).log 2>&1; status=$$?; \
+		grep -v '^ *$$' $(3).log | tail -n 12; \
+		tail -n 1 $(3).log | grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' && exit $$status; exit 1
+endef
+
+lock:
+	signoff lock
+
+function: $(addprefix function-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%: | build
+	$(call signoff_run,signoff/$*.toml,--only $(FUNCTION_CHECKS),build/signoff/$*.function,$(FUNCTION_JOBS_$*))
+
+# The slice as far as CI takes it: placed, with its chains stitched, as DEF and netlist
+SLICE_CI_STAGE ?= 5_scan_stitch
+SLICE_PLACED_DEF := $(SLICE_BUILD)/$(SLICE_CI_STAGE).def
+SLICE_PLACED_NETLIST := $(SLICE_BUILD)/$(SLICE_CI_STAGE).v
+
+$(SLICE_BUILD)/%.def $(SLICE_BUILD)/%.v &: $(SLICE_BUILD)/%.odb tools/export_stage.tcl
+	ODB=$< DEF=$(SLICE_BUILD)/$*.def NETLIST=$(SLICE_BUILD)/$*.v $(PNR) -exit tools/export_stage.tcl \
+		> $(SLICE_BUILD)/$*.export.log 2>&1 || { tail -20 $(SLICE_BUILD)/$*.export.log; exit 1; }
+
+equiv-slice-placed: $(SLICE_PLACED_NETLIST)
+
+# Early runs: the slice on its placed layout, the top on its synthesized netlist
+SLICE_EARLY ?= $(SLICE_PLACED_DEF)
+TOP_EARLY ?= $(TOP_NETLIST)
+
+early: $(addprefix early-,$(LEVELS))
+
+early-codec_slice: $(SLICE_EARLY)
+	$(call signoff_run,signoff/codec_slice.toml,--early $(SLICE_EARLY),build/signoff/codec_slice.early)
+
+# The top takes the slice's views once its layout has written them, else the slice is a box
+SLICE_VIEWS := $(foreach corner,slow typical fast,build/codec_slice/codec_slice_$(corner).lib) build/codec_slice/codec_slice.lef
+TOP_SLICE ?= $(if $(filter $(words $(SLICE_VIEWS)),$(words $(wildcard $(SLICE_VIEWS)))),views,box)
+
+early-depth_codec: $(TOP_EARLY)
+	$(call signoff_run,signoff/depth_codec.toml,--early $(TOP_EARLY) -D slice=$(TOP_SLICE),build/signoff/depth_codec.early)
+
+# The layout's own checks of floorplan and scan, on the slice after detailed placement
+LAYOUT_CHECKS ?= $(wildcard scripts/check_*.py)
+
+layout-check: $(SLICE_BUILD)/6_detail_place.odb
+	test -n "$(LAYOUT_CHECKS)"
+	for script in $(LAYOUT_CHECKS); do python3 $$script || exit 1; done
+
+# CI: lock, function, the slice placed and proved against its RTL, early sign-off of both levels, layout checks
+CI_STEPS := lock function equiv-slice-placed early layout-check
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) -j 2 --no-print-directory --keep-going $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

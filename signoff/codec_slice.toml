@@ -1,0 +1,64 @@
+include = "signoff/codec_slice.limits.toml"
+design = "designs/codec_slice.json"
+
+[files]
+synth = "build/synth_codec_slice/codec_slice.v"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/codec_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/codec_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/codec_slice/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/codec_slice/bist.sdc"]
+
+# Port budgets: the top's registers take 75% of the period on both sides. The scan ports carry chain
+# data only in shift; at the functional period nothing outside drives or samples them, and they keep
+# 10% for the wires to the top's chain ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# SRAMs
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps flops for scan flops and stitches the chains by placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan chain and where a chain changes clock branch"
+
+[power]
+mode = "func"
