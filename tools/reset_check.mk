@@ -1,9 +1,9 @@
-# Four-state reset check of the top's RTL with the simulator, its failing case, and the
-# netlist that the slice's gate-level checks read
+# Four-state checks in the simulator: reset of the top's RTL, then scan and BIST on the routed
+# netlists, each with its failing case
 
 RESET_CHECK_DIR := build/checks/reset
 RESET_CHECK_SEED ?= 1
-RESET_CHECK_FILES := $(TOP_FILES) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) tests/reset/reset_tb.sv
+RESET_CHECK_FILES = $(TOP_FILES) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) tests/reset/reset_tb.sv
 RESET_CHECK_SIM = $(SIM_EXE) sim --timescale 1ns/1ps --threads 4 --seed $(RESET_CHECK_SEED) --top reset_tb
 
 # $(1) file list, $(2) log, $(3) defines; passes on exit 0 with RESET PASS as the bench's verdict
@@ -28,31 +28,68 @@ reset-check-bad: | build
 	! { $(call reset_check_run,$(RESET_CHECK_DIR)/bad/files.f,$(RESET_CHECK_DIR)/bad/broken.log,RESET_CHECK_NO_VALID_RESET); }
 	grep -q 'RESET FAIL.*mf[0-7]_req_valid' $(RESET_CHECK_DIR)/bad/broken.log
 
-# The routed slice's netlist, written from its database as the flow's export writes a stage, unless
-# the layout has written one itself
-CHECK_NETLIST := build/checks/netlist/codec_slice.v
-SLICE_ROUTED_NETLIST := $(or $(wildcard $(SLICE_BUILD)/9_detail_route.v),$(CHECK_NETLIST))
+# Routed netlists, written from each level's database as the flow's export writes a stage, unless the
+# layout has written them itself. The top's is written once the top is routed.
+SLICE_BUILD ?= build/codec_slice
+TOP_BUILD ?= build/depth_codec
+CHECK_NETLISTS := build/checks/netlist
+SLICE_ROUTED_NETLIST = $(or $(wildcard $(SLICE_BUILD)/9_detail_route.v),$(CHECK_NETLISTS)/codec_slice.v)
+TOP_ROUTED_NETLIST = $(or $(wildcard $(TOP_BUILD)/9_detail_route.v),$(CHECK_NETLISTS)/depth_codec.v)
 NETLIST_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --threads 4 --seed 1
 
-.PHONY: check-netlist scan-check scan-check-bad bist-check bist-check-bad
+# $(1) level, $(2) its build folder; writes the netlist when it is missing or older than the database
+define export_netlist
+	if [ ! -f $(CHECK_NETLISTS)/$(1).v ] || [ $(2)/9_detail_route.odb -nt $(CHECK_NETLISTS)/$(1).v ]; then \
+		mkdir -p $(CHECK_NETLISTS); \
+		ODB=$(2)/9_detail_route.odb DEF=$(CHECK_NETLISTS)/$(1).def NETLIST=$(CHECK_NETLISTS)/$(1).v \
+			$(PNR) -exit tools/export_stage.tcl > $(CHECK_NETLISTS)/$(1).export.log 2>&1 \
+			|| { tail -20 $(CHECK_NETLISTS)/$(1).export.log; exit 1; }; \
+	fi
+endef
+
+.PHONY: check-netlist check-netlist-top scan-check scan-check-top scan-check-bad \
+	bist-check bist-check-top bist-check-bad
 check-netlist: | build
 	test -f $(SLICE_BUILD)/9_detail_route.odb
-	if [ ! -f $(CHECK_NETLIST) ] || [ $(SLICE_BUILD)/9_detail_route.odb -nt $(CHECK_NETLIST) ]; then \
-		mkdir -p $(dir $(CHECK_NETLIST)); \
-		ODB=$(SLICE_BUILD)/9_detail_route.odb DEF=$(CHECK_NETLIST:.v=.def) NETLIST=$(CHECK_NETLIST) \
-			$(PNR) -exit tools/export_stage.tcl > $(dir $(CHECK_NETLIST))export.log 2>&1 \
-			|| { tail -20 $(dir $(CHECK_NETLIST))export.log; exit 1; }; \
-	fi
+	$(if $(wildcard $(SLICE_BUILD)/9_detail_route.v),,$(call export_netlist,codec_slice,$(SLICE_BUILD)))
 
-# Scan shift and capture through every chain, four-state
+check-netlist-top: check-netlist
+	test -f $(TOP_BUILD)/9_detail_route.odb
+	$(if $(wildcard $(TOP_BUILD)/9_detail_route.v),,$(call export_netlist,depth_codec,$(TOP_BUILD)))
+
+# Scan shift and capture through every chain, four-state; the top's takes a few minutes
 scan-check: check-netlist
 	SCAN_SIM="$(NETLIST_SIM) --top scan_tb" python3 scripts/scan_shift.py --netlist $(SLICE_ROUTED_NETLIST)
 
-# Two chains' connections swapped: the check must fail on their lengths.
+scan-check-top: check-netlist-top
+	SCAN_SIM="$(NETLIST_SIM) --top scan_tb" python3 scripts/scan_shift.py --level depth_codec \
+		--netlist $(TOP_ROUTED_NETLIST) --netlist $(SLICE_ROUTED_NETLIST) --timeout 1800
+
+# Two chains' connections swapped: the simulation must find that neither chain repeats its own input.
 scan-check-bad: check-netlist
 	mkdir -p build/checks/scan/bad
 	python3 tests/cases/scan/make_swapped.py $(SLICE_ROUTED_NETLIST) build/checks/scan/bad/swapped.v
 	! SCAN_SIM="$(NETLIST_SIM) --top scan_tb" python3 scripts/scan_shift.py --netlist build/checks/scan/bad/swapped.v \
 		--out build/checks/scan/bad/run > build/checks/scan/bad/check.log 2>&1
 	grep 'FAIL\|simulated' build/checks/scan/bad/check.log
-	grep -q 'FAIL chain lengths differ' build/checks/scan/bad/check.log
+	grep -q 'FAIL .*chain 2: output never repeats' build/checks/scan/bad/check.log
+
+# Memory BIST: the routed slice through its BIST pins and the top's RTL through the TAP in seconds,
+# the routed top through the TAP in a few minutes
+BIST_SIM = $(NETLIST_SIM) --top bist_tb
+
+bist-check: check-netlist
+	BIST_SIM="$(BIST_SIM)" python3 scripts/bist_run.py --netlist $(SLICE_ROUTED_NETLIST)
+	BIST_SIM="$(BIST_SIM)" python3 scripts/bist_run.py --level depth_codec --rtl
+
+bist-check-top: check-netlist-top
+	BIST_SIM="$(BIST_SIM)" python3 scripts/bist_run.py --level depth_codec \
+		--netlist $(TOP_ROUTED_NETLIST) --netlist $(SLICE_ROUTED_NETLIST) --timeout 1800
+
+# Both tile-store macros with a stuck bit: the slice's run must flag exactly those two.
+bist-check-bad: check-netlist
+	python3 tests/cases/bist/make_stuck_sram.py build/checks/bist/bad/fakeram_256x128.sv
+	! BIST_SIM="$(BIST_SIM)" python3 scripts/bist_run.py --netlist $(SLICE_ROUTED_NETLIST) \
+		--model build/checks/bist/bad/fakeram_256x128.sv --out build/checks/bist/bad/run > build/checks/bist/bad/check.log 2>&1
+	cat build/checks/bist/bad/check.log
+	grep -q 'FAIL fail flags 011' build/checks/bist/bad/check.log
