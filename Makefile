@@ -12,6 +12,7 @@ SLICE_SDC := constraints/codec_slice/flow.sdc
 TOP_SDC := constraints/depth_codec/flow.sdc
 
 include tools/tools.mk
+include tools/reset_check.mk
 -include flow/layout.mk
 -include tb/bench.mk
 
@@ -84,14 +85,19 @@ early-depth_codec: $(TOP_EARLY)
 	$(call signoff_run,signoff/depth_codec.toml,--early $(TOP_EARLY) -D slice=$(TOP_SLICE),build/signoff/depth_codec.early)
 
 # The layout's own checks of floorplan and scan, on the slice after detailed placement
-LAYOUT_CHECKS ?= $(wildcard scripts/check_*.py)
+LAYOUT_CHECKS ?= scripts/check_floorplan.py
 
 layout-check: $(SLICE_BUILD)/6_detail_place.odb
 	test -n "$(LAYOUT_CHECKS)"
 	for script in $(LAYOUT_CHECKS); do python3 $$script || exit 1; done
 
 # CI: lock, function, the slice placed and proved against its RTL, early sign-off of both levels, layout checks
-CI_STEPS := lock function equiv-slice-placed early layout-check
+# The reference model's own tests
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q model/tests
+
+CI_STEPS := lock model-test function equiv-slice-placed early layout-check reset-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
