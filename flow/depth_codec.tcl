@@ -100,13 +100,21 @@ set min_signal_layer M2
 set min_clock_layer M4
 
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree crosses half the die from the corner port, and the LVT buffers
+# of 4 to 12 drives put the slice pins at 380 ps, so the slices' registers
+# came out at up to 612 ps. Strong SLVT buffers, as in the slice, take the
+# pins to about 270 ps.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew 25
 set leaf_macros {}
+set block_master codec_slice
+set block_summary $slice_build/reports/9_detail_route.summary
+set unit_clocks {core_clk axil_clk}
 set hold_margin 10
 
 # route
+set route_hold_repair 0
 set fill_cells {}
 foreach flavour $vt_flavours {
   foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

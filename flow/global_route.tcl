@@ -10,7 +10,16 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 global_route -congestion_report_file $build/8_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+
+# Global routes price the top's long clock wires about 50 ps slower at the
+# fast corner than extraction does, and hold repair there padded thousands of
+# paths that the routed top met anyway. Settings may leave hold to the repairs
+# after the tree and on the extracted wires.
+if {[info exists route_hold_repair] && !$route_hold_repair} {
+  repair_timing -setup
+} else {
+  repair_timing -setup -hold -hold_margin $hold_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

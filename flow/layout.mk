@@ -37,6 +37,41 @@ $(SLICE_BUILD)/codec_slice.lef: flow/abstract.tcl $(SLICE_BUILD)/$(SLICE_ABSTRAC
 	    || { tail -30 $(SLICE_BUILD)/abstract_$$corner.log; exit 1; }; \
 	done
 
+# GDS: KLayout streams the routed DEF and merges the kit's cell layouts, and
+# at the top the slice's own GDS. Its technology file names the LEFs by full
+# path, because relative ones would count from the DEF's folder. The SRAMs
+# have no layout and stay empty cells.
+KLAYOUT ?= klayout
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_CELL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+# $(1) design, $(2) build folder, $(3) LEFs, $(4) layouts to merge
+define stream_gds
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(3),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(KIT_DIR)/KLayout/asap7.lyt > $(2)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/9_detail_route.def \
+	  -rd in_files="$(4)" -rd seal_file= -rd layer_map= -rd tech_file=$(2)/klayout.lyt -rd out_file=$(2)/$(1).gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+endef
+
+# The top's wires end on the slice's pins, which the stream writes on the pin
+# datatype alone, so the slice's pins are drawn as metal too.
+$(SLICE_BUILD)/codec_slice.gds: $(SLICE_BUILD)/9_detail_route.odb flow/pin_metal.py
+	$(call stream_gds,codec_slice,$(SLICE_BUILD),$(KIT_LEFS) $(SRAM_LEFS),$(KIT_CELL_GDS))
+	$(KLAYOUT) -zz -rd gds=$@ -r flow/pin_metal.py >> $(SLICE_BUILD)/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
+
+$(TOP_BUILD)/depth_codec.gds: $(TOP_BUILD)/9_detail_route.odb $(SLICE_BUILD)/codec_slice.gds
+	$(call stream_gds,depth_codec,$(TOP_BUILD),$(KIT_LEFS) $(SLICE_BUILD)/codec_slice.lef,$(KIT_CELL_GDS) $(SLICE_BUILD)/codec_slice.gds)
+
+# the routed top from its GDS: M2 to M7, each in a colour of its own
+TOP_PICTURE_LAYERS := 20:3060c0 30:30a030 40:c0a020 50:d04040 60:c040c0 70:e08020
+doc/images/depth_codec_routed.png: $(TOP_BUILD)/depth_codec.gds flow/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd gds=$< -rd layers="$(TOP_PICTURE_LAYERS)" -rd image=$@ \
+	  -rd width=900 -rd height=710 -r flow/gds_picture.py > $(TOP_BUILD)/gds_picture.log 2>&1 \
+	  || { tail $(TOP_BUILD)/gds_picture.log; exit 1; }
+
 # reports of a stage, its picture and the floorplan check
 $(SLICE_BUILD)/reports/%.summary: $(SLICE_BUILD)/%.odb flow/report.tcl
 	$(slice_env) STAGE=$* $(PNR) -exit flow/report.tcl > $(SLICE_BUILD)/report_$*.log 2>&1 \
@@ -52,13 +87,14 @@ doc/images/depth_codec_placed.png: $(TOP_BUILD)/6_detail_place.odb flow/picture.
 	$(top_env) DEF=$(TOP_BUILD)/6_detail_place.def IMAGE=$@ RESOLUTION=0.5 DENSITY=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail $(TOP_BUILD)/picture.log; exit 1; }
 
-.PHONY: slice-floorplan slice-place slice-cts slice-route slice-abstract slice-check slice-picture \
-        top-floorplan top-place top-cts top-route top-check top-picture
+.PHONY: slice-floorplan slice-place slice-cts slice-route slice-abstract slice-gds slice-check slice-picture \
+        top-floorplan top-place top-cts top-route top-gds top-check top-picture top-routed-picture
 slice-floorplan: $(SLICE_BUILD)/2_power_grid.odb
 slice-place: $(SLICE_BUILD)/reports/6_detail_place.summary
 slice-cts: $(SLICE_BUILD)/reports/7_clock_tree.summary
 slice-route: $(SLICE_BUILD)/9_detail_route.odb
 slice-abstract: $(SLICE_BUILD)/codec_slice.lef
+slice-gds: $(SLICE_BUILD)/codec_slice.gds
 slice-picture: doc/images/codec_slice_placed.png
 slice-check: $(SLICE_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/6_detail_place.def --settings flow/codec_slice.tcl
@@ -66,6 +102,8 @@ top-floorplan: $(TOP_BUILD)/2_power_grid.odb
 top-place: $(TOP_BUILD)/reports/6_detail_place.summary
 top-cts: $(TOP_BUILD)/reports/7_clock_tree.summary
 top-route: $(TOP_BUILD)/9_detail_route.odb
+top-gds: $(TOP_BUILD)/depth_codec.gds
+top-routed-picture: doc/images/depth_codec_routed.png
 top-picture: doc/images/depth_codec_placed.png
 top-check: $(TOP_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/6_detail_place.def --settings flow/depth_codec.tcl \

@@ -15,3 +15,8 @@ r13,codec_slice,synthesized slice RTL,7_clock_tree,-8.7,-8.7,9.9,0,,12236,SLVT x
 r14,codec_slice,synthesized slice RTL,9_detail_route,0.2,0.0,11.1,0,0,12403,repair on extracted wires; global route -12.2 and +5.8 hold; insertion 199.6 ps mean at SS (189.7 to 227.2); 4365 hold buffers (4.0 % of cell area)
 r15,depth_codec,synthesized top RTL,6_detail_place,-738.9,-96158.6,-15.0,0,,197479,on slice views at global route; functional worst +40.2; scan_en -738.9; scan_out -204.2; slew misses after setup repair
 r16,depth_codec,synthesized top RTL,6_detail_place,-599.3,-90537.6,-15.3,0,,197534,on routed slice views; second repair_design; functional worst +53.2; scan inputs -599.3; scan outputs -137.9; 3 slew misses under 7 ps
+r17,depth_codec,synthesized top RTL,7_clock_tree,-609.6,-373626.8,5.2,0,,197857,SLVT x6f to x24 tree with a BUFx16f root: slice pins 263 to 273 ps at SS; unit insertion 452.5 to 500.0 ps (skew 47.5) at SS and 316.9 to 351.1 (34.2) at FF; the LVT tree put the slices' registers at up to 612 ps; functional worst -50.7
+r18,depth_codec,synthesized top RTL,9_detail_route,-458.3,-29606.3,12.8,0,0,199003,hold repaired at global route too: 12406 hold buffers (1046 um2; 13.9 % of cell area); functional worst +18.5
+r19,depth_codec,synthesized top RTL,9_detail_route,-454.1,-29710.7,11.2,0,0,198533,no hold repair at global route: 7061 hold buffers (575 um2; 8.1 %); functional worst +23.3; unit insertion 417.9 to 465.6 ps at SS (skew 47.8) and 289.5 to 321.6 at FF (32.1); scan inputs -454.1; scan outputs -237.1
+r20,codec_slice,synthesized slice RTL,gds,0.2,0.0,11.1,0,0,12403,r14 layout streamed with the kit's cells and its pins drawn as metal; sign-off lvs and routing and drc pass (drc on 50 of 247 windows)
+r20,depth_codec,synthesized top RTL,gds,-454.1,-29710.7,11.2,0,0,198533,r19 layout streamed with the slice's GDS in its eight places; sign-off lvs and routing pass; drc not run

@@ -1,0 +1,15 @@
+# Pin shapes of a streamed layout drawn as metal too, so that wires of the level above meet them
+import pya
+
+layout = pya.Layout()
+layout.read(gds)
+top = layout.top_cell()
+pin_datatype = 251
+
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == pin_datatype:
+        drawn = layout.layer(info.layer, 0)
+        top.shapes(drawn).insert(top.shapes(index))
+
+layout.write(gds)
