@@ -362,15 +362,17 @@ Every flop except the TAP's, the reset synchronizers' and the clock phase
 register is a scan flop. Each slice has about 10,150 flops, so its 16 chains
 hold about 635 flops each, stitched
 by placement and within 3% of one another in length, each ending in a lockup
-latch before its ``scan_out`` pin. The top has 8 chains. A lockup latch sits
+latch before its ``scan_out`` pin. The top has 8 chains of 1,057 or
+1,058 flops. A lockup latch sits
 wherever a chain passes between the ``core_clk`` and ``axil_clk`` branches or
 crosses a partition edge. Clock gates are the kit's integrated clock gates,
 with their test enable on ``scan_en``.
 
 The memory BIST runs March C- on every macro of the unit at once:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
-all-zero and all-one words. That is 10 operations on each of 256 words, 2,560
-core cycles plus the engine's pipeline, or about 2.4 us. Each macro has a
+all-zero and all-one words. That is 10 operations on each of 256 words, and
+a run takes 2,563 core cycles from the start pulse to the done flag (2,560
+operations, one output register and two compare stages), or 2.72 us. Each macro has a
 sticky fail flag. At the end of a run the slice invalidates its tags without
 writing anything back and clears its mode cache, so software flushes the cache
 before it starts BIST.
@@ -381,13 +383,22 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized from its macros and an estimate of its cells. The two
+The slice is sized from its macros and its synthesized cells. The two
 256x128 macros are 16.72 by 84 um and the 256x64 macro is 16.72 by 42 um, so
-the macros take 3,511 um2. An estimate of 26,000 cells with about 6,400 scan
-flops gives about 4,700 um2 of cells after the clock tree and repair. At 54%
-utilization the core is then (3,511 + 4,700) / 0.54 = 15,200 um2, which as a
-1:1.5 rectangle is about 100 um wide and 150 um tall. The first synthesis
-replaces the cell estimate, and the outline is set from it.
+the macros take 3,511 um2. The plan's first estimate of 26,000 cells and
+4,700 um2 gave a core of about 100 by 150 um. The first synthesis of the full
+slice with eight encoder lanes gave 49,840 cells and 10,148 flops, because
+the encoder alone takes about 24,000 cells and 3,074 flops and the decoder
+about 9,700 and 1,483. Its standard cells take 8,034 um2 once every flop is
+a scan flop, and the tree and repair add about 12%, so at 54% utilization
+the core is (3,511 + 1.12 x 8,034) / 0.54 = 23,170 um2. As a 1:1.5 rectangle
+on the site and row grid this is a core of 124.416 by 186.840 um and a die of
+126.576 by 189.000 um, whose height also keeps a mirrored copy's M4 pins on
+the top's tracks. The routed slice fills 53.4% of its core.
+
+Four encoder lanes were not built. The encoder's row pipeline, plane state
+and result buffers would all remain, and an estimate of the half-row version
+saved only about 12% of its cells, for twice the cycles a tile.
 
 =================  ===========================================================
 slice side         contents
@@ -412,13 +423,16 @@ Top
 ~~~
 
 The top places two rows of four slices around a horizontal crossbar strip of
-about 55 um. The north row is mirrored about the x axis, so its crossbar side
+55.08 um. The north row is mirrored about the x axis, so its crossbar side
 faces the strip and its memory side faces the north edge. Four channels of
-12 um, one west of each slice column, hold no cells. The clock, control and
+11 um, one west of each slice column, hold no cells. The clock, control and
 test wires of the slice to the east of a channel run through it from drivers
 in the strip, and its scan wires come in from the die edge at the channel's
-mouth. The die is then about 4 x 100 + 4 x 12 = 450 um wide and
-2 x 150 + 55 + 10 = 365 um tall.
+mouth. A column of the same width east of the last slices brings the
+depth-test ports' wires into the strip. With margins of 1.08 um and 4.32 um
+of room for the edge pins, the die is
+2 x 1.08 + 4 x (126.576 + 11) + 11 = 563.5 um wide and
+2 x (1.08 + 4.32 + 189.0) + 55.08 = 444.4 um tall.
 
 The strip is sized for its wires rather than its cells. Each depth port's
 broadcast and return bus carry 2 x (256 + control) wires across the whole
@@ -454,7 +468,10 @@ slice clock pin is reached earlier than the top's registers by the slice's own
 insertion delay, as the routed slice reports it. We plan 350 ps for the top's
 part and 200 ps for the slice's at the slow corner, against a cap of 590 ps on
 the insertion delay and 100 ps on the skew over every core register of the
-unit, slices included, at every corner.
+unit, slices included, at every corner. Both trees use strong SLVT buffers:
+with LVT buffers the top's tree put the slices' registers at up to 612 ps. As
+routed, each slice pin is reached at 228 to 238 ps at SS, the slice adds
+about 200 ps, and the top's registers sit at 426 to 441 ps.
 
 Budgets
 -------
