@@ -20,3 +20,4 @@ r18,depth_codec,synthesized top RTL,9_detail_route,-458.3,-29606.3,12.8,0,0,1990
 r19,depth_codec,synthesized top RTL,9_detail_route,-454.1,-29710.7,11.2,0,0,198533,no hold repair at global route: 7061 hold buffers (575 um2; 8.1 %); functional worst +23.3; unit insertion 417.9 to 465.6 ps at SS (skew 47.8) and 289.5 to 321.6 at FF (32.1); scan inputs -454.1; scan outputs -237.1
 r20,codec_slice,synthesized slice RTL,gds,0.2,0.0,11.1,0,0,12403,r14 layout streamed with the kit's cells and its pins drawn as metal; sign-off lvs and routing and drc pass (drc on 50 of 247 windows)
 r20,depth_codec,synthesized top RTL,gds,-454.1,-29710.7,11.2,0,0,198533,r19 layout streamed with the slice's GDS in its eight places; sign-off lvs and routing pass; drc not run
+s01,codec_slice,synthesized slice RTL,synthesis,30,,,,,10734,8 lanes: 49840 cells and 10148 registers; 4 lanes estimated only (about 3000 cells fewer), not built
