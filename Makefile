@@ -13,6 +13,7 @@ TOP_SDC := constraints/depth_codec/flow.sdc
 
 include tools/tools.mk
 include tools/reset_check.mk
+include tools/flat_timing.mk
 -include flow/layout.mk
 -include tb/bench.mk
 
