@@ -110,3 +110,41 @@ ci:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Whole sign-off of both levels from their routed layouts, then the project's own checks. The slice runs
+# first, since the top's check of levels reads the slice's verdict.
+.PHONY: signoff own-checks handoff
+SIGNOFF_FULL_JOBS ?= 4
+
+signoff: slice-gds top-gds
+	-signoff run signoff/codec_slice.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/codec_slice > build/signoff/codec_slice.log 2>&1; \
+		tail -n 1 build/signoff/codec_slice.log
+	-signoff run signoff/depth_codec.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/depth_codec > build/signoff/depth_codec.log 2>&1; \
+		tail -n 1 build/signoff/depth_codec.log
+	$(MAKE) --no-print-directory own-checks
+	tail -n 1 build/signoff/codec_slice.log | grep -q '^SIGNOFF PASS'
+	tail -n 1 build/signoff/depth_codec.log | grep -q '^SIGNOFF PASS'
+
+# The project's own checks of what sign-off does not judge
+own-checks: reset-check scan-check-top bist-check-top flat-timing
+	python3 scripts/check_cells.py
+	python3 scripts/check_cells.py --def $(TOP_BUILD)/9_detail_route.def
+	python3 scripts/check_floorplan.py
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of every mode
+HANDOFF := build/handoff
+MODES := func shift capture bist
+
+handoff: slice-gds top-gds slice-abstract flat-extract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/codec_slice $(HANDOFF)/depth_codec
+	cp $(SLICE_BUILD)/codec_slice.gds $(SLICE_BUILD)/codec_slice.lef $(SLICE_BUILD)/codec_slice_*.lib $(HANDOFF)/codec_slice/
+	cp $(TOP_BUILD)/depth_codec.gds $(HANDOFF)/depth_codec/
+	for level in codec_slice depth_codec; do \
+		cp $(FLAT_DIR)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
+		for corner in slow fast; do cp $(FLAT_DIR)/$$level/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+		for mode in $(MODES); do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
+		cp constraints/$$level/ports.sdc $(HANDOFF)/$$level/; \
+	done
+	cp constraints/depth_codec/clocks.sdc constraints/depth_codec/crossings.sdc $(HANDOFF)/depth_codec/
+	ls $(HANDOFF)/*
