@@ -116,7 +116,7 @@ ci:
 .PHONY: signoff own-checks handoff
 SIGNOFF_FULL_JOBS ?= 4
 
-signoff: slice-gds top-gds
+signoff: slice-gds top-gds signoff/depth_codec_bumps.toml
 	-signoff run signoff/codec_slice.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/codec_slice > build/signoff/codec_slice.log 2>&1; \
 		tail -n 1 build/signoff/codec_slice.log
 	-signoff run signoff/depth_codec.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/depth_codec > build/signoff/depth_codec.log 2>&1; \
@@ -148,3 +148,7 @@ handoff: slice-gds top-gds slice-abstract flat-extract
 	done
 	cp constraints/depth_codec/clocks.sdc constraints/depth_codec/crossings.sdc $(HANDOFF)/depth_codec/
 	ls $(HANDOFF)/*
+
+# Power bumps of the top, as feed points for the sign-off's drop analysis
+signoff/depth_codec_bumps.toml: $(TOP_BUILD)/9_detail_route.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< > $@

@@ -3,6 +3,8 @@ design = "designs/codec_slice.json"
 
 [files]
 synth = "build/synth_codec_slice/codec_slice.v"
+def = "build/codec_slice/9_detail_route.def"
+gds = "build/codec_slice/codec_slice.gds"
 
 # Modes
 [[mode]]
@@ -23,7 +25,15 @@ sdc = ["constraints/codec_slice/bist.sdc"]
 
 # Port budgets: the top's registers take 75% of the period on both sides. The scan ports carry chain
 # data only in shift; at the functional period nothing outside drives or samples them, and they keep
-# 10% for the wires to the top's chain ports.
+# 10% for the wires to the top's chain ports. The scan outputs leave lockup latches that open half a
+# period late, so they keep 10% in shift too.
+[[timing.port]]
+name = "scan_out*"
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "bist"]

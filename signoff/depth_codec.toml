@@ -1,5 +1,5 @@
 # The slice is a box without views until its layout has written them: -D slice=box
-include = ["signoff/depth_codec.limits.toml", "signoff/depth_codec_slice_$slice.toml"]
+include = ["signoff/depth_codec.limits.toml", "signoff/depth_codec_slice_$slice.toml", "signoff/depth_codec_bumps.toml"]
 design = "designs/depth_codec.json"
 
 [vars]
@@ -7,6 +7,8 @@ slice = "views"
 
 [files]
 synth = "build/synth_depth_codec/depth_codec.v"
+def = "build/depth_codec/9_detail_route.def"
+gds = "build/depth_codec/depth_codec.gds"
 
 # Modes
 [[mode]]

@@ -34,12 +34,13 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $outside_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# Scan ports: chain data moves only in shift, which gives them the same share as every other port.
-# At the functional period nothing outside drives or samples them, so the top keeps only 10% for its
-# wires. The chains end in lockup latches that open half a period late, which 75% would not allow.
+# Scan ports: chain data moves only in shift, which gives the scan inputs the same share as every other
+# port. At the functional period nothing outside drives or samples them, so the top keeps only 10% for
+# its wires. The chains end in lockup latches that open half a period late, so the scan outputs keep
+# 10% in every mode.
 set scan_budget [expr {($scan_shift ? 0.75 : 0.10) * $core_period}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.10 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
