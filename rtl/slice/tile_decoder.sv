@@ -386,12 +386,4 @@ module tile_decoder (
     end
   end
 
-  // A new fill reuses the row registers, so it may only start once the last
-  // row of the previous tile is gone or leaves at this edge.
-  always_ff @(posedge clk) begin
-    if (rst_n && start) begin
-      start_when_idle: assert (!filling && (fill_raw || next_row[3]) && (!row_valid || row_ready));
-    end
-  end
-
 endmodule

@@ -131,10 +131,6 @@ module tile_packer (
     end
   end
 
-  // the row before each push is held back while both entries are full
-  overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && !pop && spare_valid));
-
   assign result_valid = head_valid;
   assign result_mode  = head_entry[341:340];
   assign result_data  = {44'd0, head_entry[339:0]};

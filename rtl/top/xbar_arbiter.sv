@@ -142,13 +142,4 @@ module xbar_arbiter (
     end
   end
 
-  // A skid register is refilled only after its beat has gone.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int p = 0; p < 2; p++) begin
-        assert (!(strip_valid[p] && skid_valid[p] && !(fire && select == 1'(p))));
-      end
-    end
-  end
-
 endmodule

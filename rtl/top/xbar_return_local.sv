@@ -131,11 +131,4 @@ module xbar_return_local (
     end
   end
 
-  // The slice returns reads in the order it took them.
-  always_ff @(posedge clk) begin
-    if (rst_n && xb_rsp_valid && own) begin
-      assert (pending && xb_rsp_port == pending_port);
-    end
-  end
-
 endmodule

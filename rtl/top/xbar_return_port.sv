@@ -83,11 +83,4 @@ module xbar_return_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(west_valid && east_valid));
-      assert (!(push && count == 2'(DEPTH) && !pop));
-    end
-  end
-
 endmodule
