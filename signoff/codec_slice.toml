@@ -66,6 +66,11 @@ stage = "layout"
 reason = "the layout flow swaps flops for scan flops and stitches the chains by placement"
 
 [[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice needs no test-mode override: its clock gates take scan_en and its reset comes from the top's synchronizer, which the top bypasses in test mode"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of each scan chain and where a chain changes clock branch"
