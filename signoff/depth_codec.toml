@@ -44,6 +44,16 @@ stage = "layout"
 reason = "the layout flow swaps flops for scan flops and stitches the chains by placement"
 
 [[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[3]", "axil_wstrb"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded; write strobes are ignored and no register has a field in bit 3, as the register map states"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of each scan chain and where a chain changes clock branch"
