@@ -27,12 +27,18 @@ module axil_master (
 
   localparam int TIMEOUT = 2000;
 
-  typedef enum {IDLE, WRITE, RESPONSE, READ, DATA} state_t;
+  typedef enum {IDLE, WRITE, RESPONSE, READ, DATA, PAIR_WRITE, PAIR_WRITE_HELD, PAIR_ADDRESS, PAIR_HELD} state_t;
 
+  // A pair is two accesses of one kind, the second presented while the
+  // first one's response is held back
   typedef struct {
     bit          write;
+    bit          pair;
+    int          hold;
     logic [7:0]  address;
     logic [31:0] data;
+    logic [7:0]  second_address;
+    logic [31:0] second_data;
   } access_t;
 
   access_t     requests [$];
@@ -48,6 +54,18 @@ module axil_master (
   realtime     landed_time = 0.0;
   longint      landed_cycle = 0;
 
+  // pair progress
+  int          held = 0;
+  bit          second_taken = 0;
+  int          answers = 0;
+  logic [31:0] first_data = '0;
+
+  // response channel monitor
+  bit          rdata_waiting = 0;
+  logic [31:0] rdata_seen = '0;
+  bit          bresp_waiting = 0;
+  logic [1:0]  bresp_seen = '0;
+
   initial begin
     awvalid = 0;
     awaddr = '0;
@@ -58,25 +76,50 @@ module axil_master (
     arvalid = 0;
     araddr = '0;
     rready = 0;
-    current = '{0, '0, '0};
+    current = '{0, 0, 0, '0, '0, '0, '0};
   end
 
   // Accesses run one at a time in the order they are asked for. For a write,
   // the edge that completes both handshakes is when it lands.
   task automatic write(input logic [7:0] address, input logic [31:0] data);
     int ticket;
-    requests.push_back('{1, address, data});
+    requests.push_back('{1, 0, 0, address, data, '0, '0});
     ticket = ++issued;
     wait (completed >= ticket);
   endtask
 
   task automatic read(input logic [7:0] address, output logic [31:0] data);
     int ticket;
-    requests.push_back('{0, address, '0});
+    requests.push_back('{0, 0, 0, address, '0, '0, '0});
     ticket = ++issued;
     wait (completed >= ticket);
     data = results[ticket];
     results.delete(ticket);
+  endtask
+
+  // Two reads: the second address is presented as soon as the first one is
+  // taken, while rready stays low for hold cycles of valid read data.
+  task automatic read_pair(input logic [7:0] first, input logic [7:0] second, input int hold,
+                           output logic [31:0] first_value, output logic [31:0] second_value);
+    int ticket;
+    requests.push_back('{0, 1, hold, first, '0, second, '0});
+    ticket = ++issued;
+    wait (completed >= ticket);
+    first_value = results[-ticket];
+    second_value = results[ticket];
+    results.delete(-ticket);
+    results.delete(ticket);
+  endtask
+
+  // Two writes: the second address and data are presented as soon as the
+  // first write has both handshakes, while bready stays low for hold cycles
+  // of a valid response.
+  task automatic write_pair(input logic [7:0] first, input logic [31:0] first_value, input logic [7:0] second,
+                            input logic [31:0] second_value, input int hold);
+    int ticket;
+    requests.push_back('{1, 1, hold, first, first_value, second, second_value});
+    ticket = ++issued;
+    wait (completed >= ticket);
   endtask
 
   task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
@@ -97,12 +140,17 @@ module axil_master (
     state = IDLE;
     completed++;
     results[completed] = 'x;
+    results[-completed] = 'x;
   endtask
 
   always @(posedge clk) begin
     if (axil_edge) begin
-      if (checking && state != RESPONSE && state != WRITE && bvalid) fail("axil: write response without a write");
-      if (checking && state != DATA && state != READ && rvalid) fail("axil: read data without a read");
+      if (checking && state != RESPONSE && state != WRITE && state != PAIR_WRITE_HELD && bvalid) begin
+        fail("axil: write response without a write");
+      end
+      if (checking && state != DATA && state != READ && state != PAIR_HELD && rvalid) begin
+        fail("axil: read data without a read");
+      end
 
       case (state)
         IDLE: begin
@@ -115,10 +163,18 @@ module axil_master (
               wvalid <= #HOLD 1'b1;
               wdata <= #HOLD current.data;
               wstrb <= #HOLD 4'hF;
-              bready <= #HOLD 1'b1;
+              bready <= #HOLD !current.pair;
               address_done = 0;
               data_done = 0;
-              state = WRITE;
+              state = current.pair ? PAIR_WRITE : WRITE;
+            end else if (current.pair) begin
+              arvalid <= #HOLD 1'b1;
+              araddr <= #HOLD current.address;
+              rready <= #HOLD 1'b0;
+              held = 0;
+              second_taken = 0;
+              answers = 0;
+              state = PAIR_ADDRESS;
             end else begin
               arvalid <= #HOLD 1'b1;
               araddr <= #HOLD current.address;
@@ -168,6 +224,90 @@ module axil_master (
           end
         end
 
+        PAIR_WRITE: begin
+          if (bvalid) fail($sformatf("axil: write response to %h before its handshakes", current.address));
+          if (awvalid && awready) address_done = 1;
+          if (wvalid && wready) data_done = 1;
+          if (address_done && data_done) begin
+            awvalid <= #HOLD 1'b1;
+            awaddr <= #HOLD current.second_address;
+            wvalid <= #HOLD 1'b1;
+            wdata <= #HOLD current.second_data;
+            address_done = 0;
+            data_done = 0;
+            held = 0;
+            answers = 0;
+            state = PAIR_WRITE_HELD;
+          end else begin
+            if (address_done) awvalid <= #HOLD 1'b0;
+            if (data_done) wvalid <= #HOLD 1'b0;
+            if (++waited == TIMEOUT) give_up($sformatf("axil: write to %h never accepted", current.address));
+          end
+        end
+
+        PAIR_WRITE_HELD: begin
+          if (awvalid && awready) begin
+            address_done = 1;
+            awvalid <= #HOLD 1'b0;
+          end
+          if (wvalid && wready) begin
+            data_done = 1;
+            wvalid <= #HOLD 1'b0;
+          end
+          if (bvalid && bready) begin
+            if (bresp != 2'b00) fail($sformatf("axil: write to %h answered %b", current.address, bresp));
+            answers++;
+          end
+          if (bvalid && !bready) begin
+            held++;
+            if (held >= current.hold) bready <= #HOLD 1'b1;
+          end
+          if (answers == 2 && address_done && data_done) begin
+            bready <= #HOLD 1'b0;
+            state = IDLE;
+            completed++;
+          end else if (++waited == TIMEOUT) begin
+            give_up($sformatf("axil: writes to %h and %h not both answered", current.address, current.second_address));
+          end
+        end
+
+        PAIR_ADDRESS: begin
+          if (rvalid) fail($sformatf("axil: read data of %h before its handshake", current.address));
+          if (arready) begin
+            araddr <= #HOLD current.second_address;
+            state = PAIR_HELD;
+          end else if (++waited == TIMEOUT) begin
+            give_up($sformatf("axil: read of %h never accepted", current.address));
+          end
+        end
+
+        // AXI lets the slave take the second address early, as long as it
+        // answers both reads in order
+        PAIR_HELD: begin
+          if (arvalid && arready) begin
+            second_taken = 1;
+            arvalid <= #HOLD 1'b0;
+          end
+          if (rvalid && rready) begin
+            if (rresp != 2'b00) fail($sformatf("axil: read of %h answered %b", current.address, rresp));
+            if (answers == 0) first_data = rdata;
+            answers++;
+          end
+          if (rvalid && !rready) begin
+            held++;
+            if (held >= current.hold) rready <= #HOLD 1'b1;
+          end
+          if (answers == 2 && second_taken) begin
+            rready <= #HOLD 1'b0;
+            state = IDLE;
+            completed++;
+            results[-completed] = first_data;
+            results[completed] = rdata;
+          end else if (++waited == TIMEOUT) begin
+            give_up($sformatf("axil: reads of %h and %h not both answered", current.address, current.second_address));
+          end
+        end
+
         default: begin
           if (rvalid) begin
             if (rresp != 2'b00) fail($sformatf("axil: read of %h answered %b", current.address, rresp));
@@ -180,6 +320,22 @@ module axil_master (
           end
         end
       endcase
+    end
+  end
+
+  // A response, once valid, holds its valid and payload until it is taken
+  always @(posedge clk) begin
+    if (axil_edge) begin
+      if (checking && rdata_waiting && (!rvalid || rdata !== rdata_seen)) begin
+        fail($sformatf("axil: read data %h changed to %h (valid %b) before rready", rdata_seen, rdata, rvalid));
+      end
+      if (checking && bresp_waiting && (!bvalid || bresp !== bresp_seen)) begin
+        fail("axil: write response changed before bready");
+      end
+      rdata_waiting = rvalid && !rready;
+      rdata_seen = rdata;
+      bresp_waiting = bvalid && !bready;
+      bresp_seen = bresp;
     end
   end
 

@@ -567,6 +567,22 @@ module depth_codec_tb;
     end
     wait_quiet();
     check_counters();
+
+    // A flush whose only mode update lands in a cached mode word, then a miss
+    // in another group. The miss must look its own mode up, not reuse the
+    // word that the update left behind.
+    for (int k = 0; k < 8; k++) begin
+      memory_image::preload(tile_of(k, 768), 8'h01, encode(random_plane_tile()).bits);
+      memory_image::preload(tile_of(k, 1024), 8'h01, encode(random_plane_tile()).bits);
+      push(k % 2, 0, tile_of(k, 768));
+    end
+    wait_quiet();
+    for (int k = 0; k < 8; k++) push(k % 2, 1, tile_of(k, 769), strict_two_plane_tile());
+    wait_quiet();
+    flush_and_check();
+    for (int k = 0; k < 8; k++) push((k + 1) % 2, 0, tile_of(k, 1024));
+    wait_quiet();
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------
@@ -645,6 +661,31 @@ module depth_codec_tb;
     end
     wait_quiet();
     $display("NOTE out-of-order returns: port 0 %0d, port 1 %0d", u_port0.out_of_order, u_port1.out_of_order);
+
+    // Reads of both ports that reach an idle slice in the same cycle go first
+    // for the port that the slice did not serve last (round-robin by transfer)
+    for (int s = 0; s < 8; s++) begin
+      push(0, 1, tile_of(s, 700), random_tile());
+      push(1, 1, tile_of(s, 701), random_tile());
+    end
+    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      for (int last = 0; last < 2; last++) begin
+        push(last, 0, tile_of(s, 700 + last));
+        wait_quiet();
+        @(negedge core_clk);
+        push(0, 0, tile_of(s, 700));
+        push(1, 0, tile_of(s, 701));
+        wait_quiet();
+        if (u_port0.starts[$] != u_port1.starts[$]) begin
+          fail($sformatf("slice %0d: reads presented together taken at cycles %0d and %0d", s, u_port0.starts[$],
+                         u_port1.starts[$]));
+        end else if ((last == 0) != (u_port1.return_start < u_port0.return_start)) begin
+          fail($sformatf("slice %0d: after a transfer of port %0d, port %0d returned first from a tie", s, last,
+                         (u_port1.return_start < u_port0.return_start) ? 1 : 0));
+        end
+      end
+    end
 
     flush_and_check();
     check_counters(0);
@@ -943,6 +984,22 @@ module depth_codec_tb;
     configure();
     check_status_idle();
 
+    // a second read address waits while the first read's data is held
+    for (int hold = 1; hold < 8; hold += 3) begin
+      logic [31:0] second;
+      u_axil.read_pair(REG_DEPTH_BASE, REG_ID, hold, value, second);
+      if (value != memory_image::depth_base || second != 32'h0DC0_0100) begin
+        fail($sformatf("axil: reads of DEPTH_BASE and ID with the first held %0d cycles give %h and %h", hold, value,
+                       second));
+      end
+    end
+
+    // a second write waits while the first write's response is held
+    u_axil.write_pair(REG_DEPTH_BASE, 32'h1357_9B00, REG_MODE_BASE, 32'h2468_ACE0, 4);
+    u_axil.expect_read(REG_DEPTH_BASE, 32'h1357_9B00);
+    u_axil.expect_read(REG_MODE_BASE, 32'h2468_ACE0);
+    configure();
+
     // the AXI4-Lite reset alone while depth traffic runs
     random_traffic(200, 40);
     core_cycles(300);
@@ -1038,6 +1095,13 @@ module depth_codec_tb;
     if (captured != 4'b0001) fail($sformatf("tap: instruction register captured %b around a pause", captured));
     u_jtag.shift_dr(32, 32'h0, value, 13);
     if (value != 32'h10DC_0001) fail($sformatf("tap: IDCODE reads %h around a pause", value));
+
+    // scans that shift nothing; the instruction register takes its captured
+    // IDCODE code, and the data register scan changes nothing
+    u_jtag.instruction(IR_BYPASS);
+    u_jtag.empty_scan(1);
+    u_jtag.empty_scan(0);
+    u_jtag.expect_idcode();
 
     // capture mode: the reset pins reach the logic without synchronizers, so
     // the links fall two core cycles sooner than in func mode
@@ -1151,6 +1215,17 @@ module depth_codec_tb;
     // an invalidate while the flush is busy is ignored
     for (int i = 0; i < 64; i++) push(i % 2, 1, tile_of(i % 8, 40 + i / 8), random_tile());
     wait_quiet();
+
+    // a COMMAND write of zero starts nothing, so no tile is written back and
+    // the dirty tiles still hit
+    writes_before = fabric_writes;
+    u_axil.write(REG_COMMAND, 32'h0);
+    for (int i = 0; i < 64; i += 5) push(i % 2, 0, tile_of(i % 8, 40 + i / 8));
+    wait_quiet();
+    if (fabric_writes != writes_before) begin
+      fail($sformatf("COMMAND write of zero wrote %0d beats", fabric_writes - writes_before));
+    end
+
     credit_delay_max = 40;
     u_axil.write(REG_COMMAND, COMMAND_FLUSH);
     u_axil.write(REG_COMMAND, COMMAND_INVALIDATE);
@@ -1167,6 +1242,18 @@ module depth_codec_tb;
     // a real invalidate
     invalidate_and_check();
     for (int i = 0; i < 64; i++) push(i % 2, 0, tile_of(i % 8, 40 + i / 8));
+    wait_quiet();
+    check_counters();
+
+    // both bits flush and then invalidate, so every read afterwards misses
+    for (int i = 0; i < 16; i++) push(i % 2, 1, tile_of(i % 8, 60 + i / 8), random_tile());
+    wait_quiet();
+    u_axil.write(REG_COMMAND, COMMAND_FLUSH | COMMAND_INVALIDATE);
+    wait_command_done("flush and invalidate", 1);
+    check_quiet_fabric();
+    scoreboard::settle_flushed(64'h7FFF_FFFF_FFFF_FFFF);
+    counter_model::clear_cache();
+    for (int i = 0; i < 16; i++) push((i + 1) % 2, 0, tile_of(i % 8, 60 + i / 8));
     wait_quiet();
     check_counters();
     check_status_idle();

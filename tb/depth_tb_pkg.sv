@@ -653,7 +653,8 @@ package depth_tb_pkg;
   // Reads and writes are counted at the depth-test ports, fills, mode
   // fetches and write-backs at the fabric ports, so every counter can be
   // predicted at a quiet point. A small cache model also predicts the misses
-  // while no slice has held more than 32 tiles.
+  // while no slice has held more than 32 tiles. The mode cache is modelled
+  // exactly, so every mode fetch is checked as it is sent.
 
   localparam int COUNT_HITS = 0;
   localparam int COUNT_MISSES = 1;
@@ -672,6 +673,7 @@ package depth_tb_pkg;
     static bit resident [int];
     static int resident_count [8];
     static bit exact = 1;
+    static int mode_tags [int];
 
     static function void clear_counters();
       for (int s = 0; s < 8; s++) begin
@@ -685,6 +687,7 @@ package depth_tb_pkg;
     // from the fills seen, because they may have drifted while not exact
     static function void clear_cache();
       resident.delete();
+      mode_tags.delete();
       for (int s = 0; s < 8; s++) begin
         resident_count[s] = 0;
         model_misses[s] = seen[s][COUNT_MISSES];
@@ -712,6 +715,17 @@ package depth_tb_pkg;
 
     static function void count(int slice, int index);
       seen[slice][index]++;
+    endfunction
+
+    // A fetch installs its word, indexed by group[7:0] and tagged with
+    // group[12:8]; mode updates only change words in place.
+    static function bit mode_cached(int slice, int group);
+      int index = slice * 256 + (group & 255);
+      return mode_tags.exists(index) && mode_tags[index] == (group >> 8);
+    endfunction
+
+    static function void mode_fetched(int slice, int group);
+      mode_tags[slice * 256 + (group & 255)] = group >> 8;
     endfunction
 
     static function int expected(int slice, int index);

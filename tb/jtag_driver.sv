@@ -76,6 +76,16 @@ module jtag_driver (
     move(0);
   endtask
 
+  // From Capture straight through Exit1 to Update, shifting no bit
+  task automatic empty_scan(input bit instruction);
+    move(1);
+    if (instruction) move(1);
+    move(0);
+    move(1);
+    move(1);
+    move(0);
+  endtask
+
   task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured, input int pause_after = 0);
     logic [31:0] out;
     shift(1, 4, 32'(code), out, pause_after);

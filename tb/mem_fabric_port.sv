@@ -94,6 +94,9 @@ module mem_fabric_port #(
                        beat + int'(req_len), tile_name(tile), mode));
       end
       if (beat == 0) begin
+        if (!counter_model::mode_cached(SLICE, tile >> 7)) begin
+          fail($sformatf("%s: fill of %s while its mode word is not cached", where(), tile_name(tile)));
+        end
         counter_model::count(SLICE, COUNT_MISSES);
         if (mode == MODE_RESERVED) counter_model::count(SLICE, COUNT_DECODE_ERRORS);
       end
@@ -167,6 +170,10 @@ module mem_fabric_port #(
         mode_update(int'(mode_offset[27:3]));
       end else begin
         if (req_len != 0) fail($sformatf("%s: mode entry read of %0d beats", where(), req_len + 1));
+        if (counter_model::mode_cached(SLICE, int'(mode_offset[27:3]))) begin
+          fail($sformatf("%s: fetch of mode group 0x%04h, whose word is cached", where(), mode_offset[27:3]));
+        end
+        counter_model::mode_fetched(SLICE, int'(mode_offset[27:3]));
         counter_model::count(SLICE, COUNT_MODE_MISSES);
         queue_read(req_addr, int'(req_len) + 1);
       end
