@@ -181,3 +181,48 @@ Second review
        new transfers, drains the crossbar and the slices' held transfers, and
        only then flushes.
      - ``test=flush``
+
+Protocol models
+---------------
+
+The Murphi models of the memory port and of the slice's pipeline found these
+cases in the plan before the cache controller was written. Each broken variant
+is a make target that is expected to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A victim's mode update sent while a mode fetch of its group is
+       outstanding finds no word; the fetch then installs the old mode, and a
+       later fill decodes the tile in the wrong form.
+     - serious
+     - The victim's mode update is queued before the next transfer looks up
+       the mode cache.
+     - ``test=evict``; ``broken-mode-update``
+   * - M2
+     - A transfer that finishes while its victim waits for credits lets the
+       next eviction drop the first victim's mode update.
+     - serious
+     - Victims are queued in order and none is dropped.
+     - ``test=evict``; ``broken-victim-overlap``
+   * - M3
+     - A raw victim's way reused before its second read sends the new tile's
+       rows as the victim.
+     - serious
+     - The way stays the victim's until its second read is done, and a write
+       takes its first beat only once its way is free.
+     - ``test=evict``; ``broken-victim-way``
+   * - M4
+     - After a fall of link-up, the fabric may still hold a full credit count
+       of old writes when it grants the full count again, and overflows.
+     - minor
+     - The interface requires room for twice the credit count, or a drain
+       before the grant.
+     - bench fabric model; ``broken-fabric-buffer``
