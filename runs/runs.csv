@@ -21,3 +21,5 @@ r19,depth_codec,synthesized top RTL,9_detail_route,-454.1,-29710.7,11.2,0,0,1985
 r20,codec_slice,synthesized slice RTL,gds,0.2,0.0,11.1,0,0,12403,r14 layout streamed with the kit's cells and its pins drawn as metal; sign-off lvs and routing and drc pass (drc on 50 of 247 windows)
 r20,depth_codec,synthesized top RTL,gds,-454.1,-29710.7,11.2,0,0,198533,r19 layout streamed with the slice's GDS in its eight places; sign-off lvs and routing pass; drc not run
 s01,codec_slice,synthesized slice RTL,synthesis,30,,,,,10734,8 lanes: 49840 cells and 10148 registers; 4 lanes estimated only (about 3000 cells fewer), not built
+so1,codec_slice,routed slice of r14,sign-off,-2681.6,,9.6,0,0,8815,whole run FAIL: func setup +7.6 ps; shift scan outputs -2.68 ns (constraint since fixed: slack 72 of 72); clock slew 62.4 ps; 21 unbuffered inputs; gatesim on RTL assertions; drop 0.31 %
+so2,depth_codec,routed top of r19,sign-off without function and DRC,-193.5,-19860,,0,,,functional paths met; 136 scan outputs miss the 40 % port limit; drop 13.9 % VDD and 7.4 % VSS; 1085 unbuffered ports; reset crossing through the test-mode bypass
