@@ -40,3 +40,11 @@ Diagnosis and what follows:
   metal between a bump and a slice. The straps must widen, and each bump be
   fed as a pad-sized area rather than a point.
 * No port of the top has a buffer yet.
+
+The timing audits passed: ``clocks`` 44 of 44 items (insertion 457 ps,
+skew 46 ps, clock slew 26.8 ps at the top's registers), ``sdc`` 39 of 39,
+``constrained`` 33 of 33 and ``exceptions`` 3 of 3. Hold is +11.3 ps at FF
+and the workload's power is 400 mW. ``levels`` fails because the slice's run
+is not a pass, and ``goals`` could not be computed, because this run left out
+the bench that measures the hit latency and the rate; CI's bench run gives
+8 cycles and 8.00 x 8 = 64. The verdict was ``SIGNOFF FAIL``.
