@@ -29,9 +29,6 @@ TOP_SYNTH_DIR := build/synth_depth_codec
 SLICE_NETLIST := $(SLICE_SYNTH_DIR)/codec_slice.v
 TOP_NETLIST := $(TOP_SYNTH_DIR)/depth_codec.v
 
-# The reset bypass muxes stay gates of their own, so that holding test_mode cuts the raw resets
-TOP_KEEP_NETS := u_clock_reset.core_reset_n u_clock_reset.axil_reset_n
-
 # The slice's slow timing view, once the layout has written one; without it the slice is a box without arcs
 SLICE_LIB ?= build/codec_slice/codec_slice_slow.lib
 SLICE_LIB_USED = $(wildcard $(SLICE_LIB))
@@ -57,7 +54,6 @@ $(TOP_NETLIST): tools/synth.tcl designs/depth_codec.json $(TOP_FILES) $(wildcard
 	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
 	$(SYNTH_EXE) --run-record $(@D)/run.json tools/synth.tcl top=depth_codec out=$(@D) files=$(@D)/files.f \
 		sdc=constraints/depth_codec/func.sdc threads=$(SYNTH_THREADS) blackbox=codec_slice \
-		$(addprefix keep_net=,$(TOP_KEEP_NETS)) \
 		$(addprefix macro_lib=,$(SLICE_LIB_USED)) 2> $(@D)/synth.log
 	grep -h 'FLOW-040\|PROOF-001' $(@D)/synth.log
 
