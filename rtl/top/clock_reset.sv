@@ -40,7 +40,18 @@ module clock_reset (
   );
 
   // the tester drives the resets directly in scan and capture
-  assign core_reset_n = test_mode ? core_rst_n : core_sync_n;
-  assign axil_reset_n = test_mode ? axil_rst_n : axil_sync_n;
+  reset_bypass u_core_bypass (
+    .test_mode    (test_mode),
+    .raw_reset_n  (core_rst_n),
+    .sync_reset_n (core_sync_n),
+    .reset_n      (core_reset_n)
+  );
+
+  reset_bypass u_axil_bypass (
+    .test_mode    (test_mode),
+    .raw_reset_n  (axil_rst_n),
+    .sync_reset_n (axil_sync_n),
+    .reset_n      (axil_reset_n)
+  );
 
 endmodule
