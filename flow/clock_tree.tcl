@@ -61,8 +61,10 @@ foreach net [$block getNets] {
   }
 }
 
-# each SRAM on the nearest leaf
-set dbu [$block getDbUnitsPerMicron]
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer, fed
+# from that buffer's input. Its 25 fF clock pin on a shared leaf took the
+# leaf's slew to 62 ps at the typical corner.
+set macro_count 0
 foreach iterm $macro_clocks {
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -73,10 +75,26 @@ foreach iterm $macro_clocks {
       set best [list $net $distance]
     }
   }
-  $iterm connect [lindex $best 0]
-  puts [format "clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / double($dbu)}]]
+  set leaf_net [lindex $best 0]
+  foreach leaf_iterm [$leaf_net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_macro_$macro_count"]
+  set net [odb::dbNet_create $block "clknet_macro_$macro_count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr macro_count
+  puts [format "clock tree: %s/%s on %s, a %s beside %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] [[$leaf_driver getMaster] getName] [$leaf_driver getName]]
 }
+detailed_placement
 
 # The port budgets count from the tree's mean arrival once it is built, so
 # the constraints are read again before repair.
@@ -85,6 +103,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement
 

@@ -47,11 +47,14 @@ set mirror_grid {0.048 0.024}
 set clock_pin_from_north {4 10}
 
 # power grid; the M7 straps are the block's supply pins
+# The top's drop analysis feeds the slice through these straps. At 5.4 um
+# apart they held most of the top's drop, and M7 is no wider than 0.544 um,
+# so they stand four times as close.
 set supply_pins M7
 set grid_straps {
   M5 0.12  2.7  0.30
   M6 0.288 5.4  0.513
-  M7 0.544 5.4  2.0
+  M7 0.544 1.35 0.4
 }
 set grid_cut_pitch {M6 M7 {0.34 0.08}}
 set macro_grid_layers {M4 M5}
@@ -67,7 +70,9 @@ set scan_enable scan_en
 set chain_base 0
 set max_chain_spread 0.03
 
-# placement
+# placement; ports keep a buffer each, clock inputs aside
+set port_buffer BUFx3_ASAP7_75t_SL
+set clock_ports {core_clk}
 set place_density 0.62
 set placed_setup_margin 0
 set max_signal_layer M6

@@ -68,15 +68,20 @@ set clock_port core_clk
 set channels 1
 
 # power grid: the mesh on M8 and M9 feeds the slices' M7 straps
+# M9 is 0.4 ohm a square at sign-off, and straps of 1.6 um every 25 um
+# dropped 14% between the bumps. M8 and M9 now carry straps of about 2 um
+# with the 1 um spacing of wide metal (M8 allows no more than 2 um), so each
+# net covers a third of both layers. M9 repeats eight times a bump pitch,
+# which puts two or three straps of a pad's own net under every 16 um pad.
 set supply_pins M9
 set grid_straps {
   M5 0.12  5.4  0.30
   M6 0.288 5.4  0.513
   M7 0.544 10.8 2.0
-  M8 1.6   25.0 5.0
-  M9 1.6   25.0 5.0
+  M8 2.0   6.0  1.0
+  M9 2.124 6.25 6.732
 }
-set grid_cut_pitch {M6 M7 {0.34 0.08} M8 M9 {0.114 0.114}}
+set grid_cut_pitch {M6 M7 {0.34 0.08} M8 M9 {0.25 0.25}}
 set macro_grid_layers {M7 M8}
 
 # scan: the TAP, the reset synchronizers and the clock phase register stay
@@ -92,7 +97,9 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set scan_enable scan_en
 set max_chain_spread 0.03
 
-# placement
+# placement; ports keep a buffer each, clock inputs aside
+set port_buffer BUFx3_ASAP7_75t_SL
+set clock_ports {core_clk jtag_tck}
 set place_density 0.6
 set placed_setup_margin 0
 set max_signal_layer M7

@@ -4,11 +4,15 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 5_scan_stitch
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+# Every port meets a buffer of its own, so that its load and drive do not
+# depend on the logic behind it.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $placed_setup_margin
+buffer_bare_inputs
 
 # Setup repair takes out buffers that the first electrical repair put in,
 # which leaves slew misses on long nets, so limits are mended once more.

@@ -21,6 +21,7 @@ if {[info exists route_hold_repair] && !$route_hold_repair} {
   repair_timing -setup -hold -hold_margin $hold_margin
 }
 global_route -start_incremental
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -81,3 +81,27 @@ proc clock_group {inst} {
   }
   return unclocked
 }
+
+# Setup repair may take out a port's buffer or put an inverter in its place.
+# Each input port whose net meets anything but one buffer gets a new buffer.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $::clock_ports} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $::port_buffer -buffer_name port_buffer
+    incr count
+  }
+  puts "port buffers: $count input ports buffered again"
+}
