@@ -37,7 +37,7 @@ model-%:
 # Sign-off runs. The verdict is the last line; --only and --early runs end in SIGNOFF PARTIAL at best,
 # and exit non-zero on a failed check.
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # The two levels' runs go side by side; the top's mutants take the longer
 FUNCTION_JOBS_codec_slice ?= 5
 FUNCTION_JOBS_depth_codec ?= 10

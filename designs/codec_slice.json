@@ -41,6 +41,9 @@
     "files": [
       "rtl/common/reset_sync.sv",
       "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_bypass.sv",
+      "tb/cells/INVx1_ASAP7_75t_R.sv",
+      "tb/cells/AO22x1_ASAP7_75t_R.sv",
       "rtl/top/axil_regs.sv",
       "rtl/top/bist_sync.sv",
       "rtl/top/clock_reset.sv",
