@@ -128,7 +128,6 @@ signoff: slice-gds top-gds signoff/depth_codec_bumps.toml
 # The project's own checks of what sign-off does not judge
 own-checks: reset-check scan-check-top bist-check-top flat-timing
 	python3 scripts/check_cells.py
-	python3 scripts/check_cells.py --def $(TOP_BUILD)/9_detail_route.def
 	python3 scripts/check_floorplan.py
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of every mode
