@@ -23,3 +23,5 @@ r20,depth_codec,synthesized top RTL,gds,-454.1,-29710.7,11.2,0,0,198533,r19 layo
 s01,codec_slice,synthesized slice RTL,synthesis,30,,,,,10734,8 lanes: 49840 cells and 10148 registers; 4 lanes estimated only (about 3000 cells fewer), not built
 so1,codec_slice,routed slice of r14,sign-off,-2681.6,,9.6,0,0,8815,whole run FAIL: func setup +7.6 ps; shift scan outputs -2.68 ns (constraint since fixed: slack 72 of 72); clock slew 62.4 ps; 21 unbuffered inputs; gatesim on RTL assertions; drop 0.31 %
 so2,depth_codec,routed top of r19,sign-off without function and DRC,-193.5,-19860,,0,,,functional paths met; 136 scan outputs miss the 40 % port limit; drop 13.9 % VDD and 7.4 % VSS; 1085 unbuffered ports; reset crossing through the test-mode bypass
+r21,codec_slice,synthesized slice RTL,gds,2.2,0.0,11.2,0,0,12401,port buffers; each SRAM on a clock buffer of its own; M7 supply straps every 1.35 um; sign-off run r21a: setup +8.4 ps; clock slew 33.4 ps; function checks did not build (bench list)
+r22,depth_codec,synthesized top RTL with the kit-cell reset bypass,gds,-429.8,-33889.2,12.5,0,0,198680,M8 and M9 straps of 2 um every 6 and 6.25 um; port buffers; functional worst +25.8; hold buffers 4.8 %; SLVT 18.8 %; drop 0.53 % VDD and 0.56 % VSS at sign-off
