@@ -116,7 +116,12 @@ ci:
 .PHONY: signoff own-checks handoff
 SIGNOFF_FULL_JOBS ?= 4
 
-signoff: slice-gds top-gds signoff/depth_codec_bumps.toml
+# The top's synthesis reads the slice's timing view, so the top is built by a second make once the
+# slice's views exist.
+signoff:
+	$(MAKE) --no-print-directory slice-gds slice-abstract
+	$(MAKE) --no-print-directory top-gds signoff/depth_codec_bumps.toml
+	mkdir -p build/signoff
 	-signoff run signoff/codec_slice.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/codec_slice > build/signoff/codec_slice.log 2>&1; \
 		tail -n 1 build/signoff/codec_slice.log
 	-signoff run signoff/depth_codec.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/depth_codec > build/signoff/depth_codec.log 2>&1; \
