@@ -417,7 +417,9 @@ and memory port lie between the macros towards the south edge. Lanes 0 to 3
 use the west macro (bits [127:0] of a row) and lanes 4 to 7 the east one.
 
 Slices route signals on M1 to M6 and carry their supply straps up to M7,
-which are their supply pins.
+which are their supply pins. The M7 straps are 0.544 um wide, the widest
+that M7 allows, and stand 1.35 um apart, because the top feeds each slice
+through them.
 
 Top
 ~~~
@@ -457,6 +459,12 @@ southwest corner             ``core_clk``
 
 The top routes signals on M1 to M7 and carries a power mesh on M8 and M9.
 Power bumps sit on a 50 um grid, VDD and VSS alternating in a checkerboard.
+M8 and M9 are thin at 0.4 ohm a square, so each net covers a third of both
+layers: M8 straps of 2 um every 6 um (2 um is the widest M8 allows, with
+1 um of spacing) and M9 straps of 2.124 um every 6.25 um. The M9 pitch is an
+eighth of the bump pitch, so two or three straps of a bump's own net run
+under each 16 um pad, and the drop analysis feeds each of them every 2 um
+along the pad. The M8 straps cross the slices' M7 straps in a macro grid.
 
 Clock tree
 ~~~~~~~~~~
@@ -470,8 +478,8 @@ part and 200 ps for the slice's at the slow corner, against a cap of 590 ps on
 the insertion delay and 100 ps on the skew over every core register of the
 unit, slices included, at every corner. Both trees use strong SLVT buffers:
 with LVT buffers the top's tree put the slices' registers at up to 612 ps. As
-routed, each slice pin is reached at 228 to 238 ps at SS, the slice adds
-about 200 ps, and the top's registers sit at 426 to 441 ps.
+routed, each slice pin is reached at 241 to 253 ps at SS, the slice adds
+about 200 ps, and the top's registers sit at 419 to 438 ps.
 
 Budgets
 -------

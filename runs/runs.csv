@@ -25,3 +25,4 @@ so1,codec_slice,routed slice of r14,sign-off,-2681.6,,9.6,0,0,8815,whole run FAI
 so2,depth_codec,routed top of r19,sign-off without function and DRC,-193.5,-19860,,0,,,functional paths met; 136 scan outputs miss the 40 % port limit; drop 13.9 % VDD and 7.4 % VSS; 1085 unbuffered ports; reset crossing through the test-mode bypass
 r21,codec_slice,synthesized slice RTL,gds,2.2,0.0,11.2,0,0,12401,port buffers; each SRAM on a clock buffer of its own; M7 supply straps every 1.35 um; sign-off run r21a: setup +8.4 ps; clock slew 33.4 ps; function checks did not build (bench list)
 r22,depth_codec,synthesized top RTL with the kit-cell reset bypass,gds,-429.8,-33889.2,12.5,0,0,198680,M8 and M9 straps of 2 um every 6 and 6.25 um; port buffers; functional worst +25.8; hold buffers 4.8 %; SLVT 18.8 %; drop 0.53 % VDD and 0.56 % VSS at sign-off
+so3,codec_slice,routed slice of r21,sign-off,8.4,0.0,9.9,0,0,8813,whole run SIGNOFF PASS (27 passed) and recorded; clock slew 33.4 ps; drop 0.24 %; 47.4 mW
