@@ -65,8 +65,9 @@ $(SLICE_BUILD)/codec_slice.gds: $(SLICE_BUILD)/9_detail_route.odb flow/pin_metal
 $(TOP_BUILD)/depth_codec.gds: $(TOP_BUILD)/9_detail_route.odb $(SLICE_BUILD)/codec_slice.gds
 	$(call stream_gds,depth_codec,$(TOP_BUILD),$(KIT_LEFS) $(SLICE_BUILD)/codec_slice.lef,$(KIT_CELL_GDS) $(SLICE_BUILD)/codec_slice.gds)
 
-# the routed top from its GDS: M2 to M7, each in a colour of its own
-TOP_PICTURE_LAYERS := 20:3060c0 30:30a030 40:c0a020 50:d04040 60:c040c0 70:e08020
+# the routed top from its GDS: M2 to M6, each in a colour of its own. The
+# slices' M7 supply straps would cover them.
+TOP_PICTURE_LAYERS := 20:3060c0 30:30a030 40:c0a020 50:d04040 60:c040c0
 doc/images/depth_codec_routed.png: $(TOP_BUILD)/depth_codec.gds flow/gds_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd gds=$< -rd layers="$(TOP_PICTURE_LAYERS)" -rd image=$@ \
 	  -rd width=900 -rd height=710 -r flow/gds_picture.py > $(TOP_BUILD)/gds_picture.log 2>&1 \
