@@ -26,3 +26,4 @@ so2,depth_codec,routed top of r19,sign-off without function and DRC,-193.5,-1986
 r21,codec_slice,synthesized slice RTL,gds,2.2,0.0,11.2,0,0,12401,port buffers; each SRAM on a clock buffer of its own; M7 supply straps every 1.35 um; sign-off run r21a: setup +8.4 ps; clock slew 33.4 ps; function checks did not build (bench list)
 r22,depth_codec,synthesized top RTL with the kit-cell reset bypass,gds,-429.8,-33889.2,12.5,0,0,198680,M8 and M9 straps of 2 um every 6 and 6.25 um; port buffers; functional worst +25.8; hold buffers 4.8 %; SLVT 18.8 %; drop 0.53 % VDD and 0.56 % VSS at sign-off
 so3,codec_slice,routed slice of r21,sign-off,8.4,0.0,9.9,0,0,8813,whole run SIGNOFF PASS (27 passed) and recorded; clock slew 33.4 ps; drop 0.24 %; 47.4 mW
+so4,depth_codec,routed top of r22,sign-off,-264.7,-25930,11.5,0,0,7211,whole run SIGNOFF OPEN (28 passed) and recorded; register paths +2.3 ps; scan outputs miss the 40 % port limit (pending); drop 0.68 % VDD and 0.71 % VSS; DRC pass on 513 windows; 403 mW
