@@ -1177,6 +1177,62 @@ module depth_codec_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // BIST runs cut by the shortest core reset around their last operations.
+  // The reset clears the done flag, and the cut run must not raise it later.
+
+  // Core edges from the BIST_START Update-DR edge to the one at which the
+  // reset pin falls, so that the slices see the reset next to the run's last
+  // operation. It covers the start's crossing and the 2,560 operations, less
+  // the reset's own path.
+  localparam int BIST_CUT_EDGES = 2560;
+
+  // Update-DR acts on a falling TCK edge, so each one notes the core edge count.
+  int core_edges = 0;
+  int tck_fall_edges = 0;
+
+  always @(posedge core_clk) core_edges++;
+  always @(negedge jtag_tck) tck_fall_edges = core_edges;
+
+  task automatic test_bist_reset();
+    logic [31:0] value;
+    int          start_edge;
+
+    power_on();
+    u_jtag.reset_by_tms();
+    u_jtag.instruction(IR_TEST_CTRL);
+    u_jtag.shift_dr(2, 32'b10, value);
+    core_cycles(40);
+    bist_window = 1;
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      u_jtag.instruction(IR_BIST_START);
+      u_jtag.shift_dr(1, 32'b1, value);
+      start_edge = tck_fall_edges;
+      wait (core_edges >= start_edge + BIST_CUT_EDGES + offset);
+      @(negedge core_clk);
+      core_rst_n = 0;
+      core_cycles(2);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      $display("NOTE core reset pin low for 2 cycles from core edge %0d after the BIST start",
+               BIST_CUT_EDGES + offset);
+      u_jtag.instruction(IR_BIST_STATUS);
+      u_jtag.shift_dr(25, 32'b0, value);
+      if (value[24:0] != 0) fail($sformatf("BIST status %h after a core reset cut the run", value[24:0]));
+    end
+
+    // back to func through a full core reset
+    leave_bist();
+    core_reset_begin();
+    core_reset_end();
+    configure();
+    random_traffic(40, 16);
+    wait_quiet();
+    flush_and_check();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Flush and invalidate: coverage of accepted writes, stopped ports,
   // a flush with nothing dirty and a command while one is busy
 
@@ -1504,6 +1560,7 @@ module depth_codec_tb;
       "core_reset":  test_core_reset();
       "axil_reset":  test_axil_reset();
       "bist":        test_bist();
+      "bist_reset":  test_bist_reset();
       "flush":       test_flush();
       "workload":    test_workload();
       "random":      test_random();
