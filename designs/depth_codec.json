@@ -91,7 +91,6 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=bist",
-      "+test=bist_reset",
       "+test=flush",
       "+test=workload",
       "+test=cases",

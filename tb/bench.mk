@@ -11,7 +11,7 @@ BENCH_SOURCES := tb/depth_tb_pkg.sv tb/mem_fabric_port.sv tb/dt_requester.sv tb/
 BENCH_BIN := $(BENCH_BUILD)/obj/depth_codec_tb
 
 # One entry a run, its plusargs joined by commas
-BENCH_RUNS ?= test=formats test=ports test=evict test=core_reset test=axil_reset test=bist test=bist_reset \
+BENCH_RUNS ?= test=formats test=ports test=evict test=core_reset test=axil_reset test=bist \
 	test=flush test=workload test=cases test=random,seed=1 test=random,seed=2,credits=4,latency=40 \
 	test=random,seed=3,idle=30,throttle=30
 

@@ -1559,8 +1559,10 @@ module depth_codec_tb;
       "evict":       test_evict();
       "core_reset":  test_core_reset();
       "axil_reset":  test_axil_reset();
-      "bist":        test_bist();
-      "bist_reset":  test_bist_reset();
+      "bist": begin
+        test_bist();
+        test_bist_reset();
+      end
       "flush":       test_flush();
       "workload":    test_workload();
       "random":      test_random();
