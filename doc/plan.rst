@@ -494,6 +494,10 @@ hold                 SS and FF, 8 ps uncertainty
 top ports            depth 375 ps, memory 500 ps, AXI4-Lite 850 ps of external
                      delay, each against its own clock; other ports 40% of
                      their clock
+top scan ports       no budget outside the unit in ``func``, ``capture`` and
+                     ``bist`` (external delay 0, held to the core period
+                     alone), because they carry data only in shift; 40% of
+                     the 10 ns clock in ``shift``
 slice ports          registered at the pin; external delay of 75% of the
                      period, so the slice's share is at most 236 ps
 crossing paths       943 - 28 (uncertainty) - 40 (clock offset between levels)

@@ -60,6 +60,15 @@ modes = ["func", "capture", "bist"]
 input_ns = [0.0, 0.85]
 output_ns = [0.0, 0.85]
 
+# Scan ports carry data only in shift, where the catch-all entry below holds
+# them to 40% of the shift clock; the specification gives them no budget in
+# the other modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_pct = [0.0, 0.0]
+output_pct = [0.0, 0.0]
+
 [[timing.port]]
 name = "*"
 modes = ["func", "shift", "capture", "bist"]
@@ -76,3 +85,9 @@ max = 10
 figure = "encode_rate"
 value = "bench_encode_cycles_per_tile * bench_encoder_lanes"
 max = 64
+
+# Outline at RTL freeze: eight slice outlines in two rows of four, 11 um
+# channels, the 55 um crossbar strip and the edge rows.
+[[goal]]
+figure = "die_area_um2"
+max = 251000

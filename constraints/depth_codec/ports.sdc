@@ -1,5 +1,6 @@
 # Depth codec ports by interface, after clocks, case analysis and loads. Each mode sets port_budget:
-# spec (the interfaces' own budgets) or share (40% of each port's clock, as in shift).
+# spec (the interfaces' own budgets, and none for the scan ports) or share (40% of each port's clock,
+# as in shift).
 
 source /opt/signoff/sdc.tcl
 
@@ -43,12 +44,22 @@ set_input_delay {*}$axil_outside -min 0 $axil_inputs
 set_output_delay {*}$axil_outside -max $axil_budget $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
-# Core reset, clock phase and scan
-set core_inputs [get_ports {core_rst_n clk_div_phase scan_en scan_in*}]
+# Core reset and clock phase
+set core_inputs [get_ports {core_rst_n clk_div_phase}]
 set_input_delay {*}$core_outside -max $share $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max $share [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Scan ports carry data only in shift, at 100 MHz, where they keep 40% of the clock. In the at-speed
+# modes (functional, capture and BIST, which set port_budget spec) the specification gives them no
+# budget outside the unit: they are held to the core period alone, with nothing spent outside, and
+# keep their hold checks. scan_en is held by case analysis in those modes.
+set scan_budget [expr {$port_budget eq "spec" ? 0 : $share}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # TAP: inputs are sampled on the rising edge of TCK and TDO changes on the falling one
 set jtag_budget [expr {0.4 * 40000}]
