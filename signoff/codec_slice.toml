@@ -49,6 +49,16 @@ output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Hand-off views that integration reads from the repository: each whole run proves them equal to the
+# views just written from the routed slice ('make views' copies them)
+[[rebuilt]]
+committed = "views/codec_slice/codec_slice.lef"
+built = "build/codec_slice/codec_slice.lef"
+
+[[rebuilt]]
+committed = "views/codec_slice/codec_slice_*.lib"
+built = "build/codec_slice/codec_slice_*.lib"
+
 # SRAMs
 [[macro]]
 name = "fakeram_256x128"
