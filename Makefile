@@ -131,27 +131,60 @@ signoff:
 	tail -n 1 build/signoff/depth_codec.log | grep -q '^SIGNOFF PASS'
 
 # The project's own checks of what sign-off does not judge
-own-checks: reset-check scan-check-top bist-check-top flat-timing
+own-checks: reset-check scan-check-top bist-check-top flat-timing unit-ir
 	python3 scripts/check_cells.py
 	python3 scripts/check_floorplan.py
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and the SDC of every mode
+# Static drop of the unit: both levels' worst drop per rail, added and scaled to 1.25 times the workload power
+LEVEL_REPORTS := build/signoff/codec_slice/report.json build/signoff/depth_codec/report.json
+.PHONY: unit-ir unit-ir-bad
+unit-ir:
+	python3 scripts/unit_ir.py $(LEVEL_REPORTS)
+
+unit-ir-bad:
+	! python3 scripts/unit_ir.py tests/cases/unit_ir/no_vss.json build/signoff/depth_codec/report.json \
+		> build/checks/unit-ir-bad.log
+	cat build/checks/unit-ir-bad.log
+	grep -q 'UNIT IR FAIL: .*no drop figure for VSS' build/checks/unit-ir-bad.log
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF of each corner, the SDC of every mode
+# and a manifest of sizes and SHA-256 sums
 HANDOFF := build/handoff
 MODES := func shift capture bist
+HANDOFF_SDCS := $(foreach level,codec_slice depth_codec,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
 
-handoff: slice-gds top-gds slice-abstract flat-extract
-	rm -rf $(HANDOFF)
+$(TOP_BUILD)/depth_codec.lef: flow/abstract.tcl $(TOP_BUILD)/9_detail_route.odb
+	$(top_env) STAGE=9_detail_route $(PNR) -exit $< > $(TOP_BUILD)/abstract.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/abstract.log; exit 1; }
+
+$(HANDOFF)/sdc/codec_slice_%.sdc: constraints/codec_slice/%.sdc flow/handoff_sdc.tcl $(SLICE_BUILD)/9_detail_route.odb
+	mkdir -p $(dir $@)
+	$(slice_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+$(HANDOFF)/sdc/depth_codec_%.sdc: constraints/depth_codec/%.sdc flow/handoff_sdc.tcl $(TOP_BUILD)/9_detail_route.odb
+	mkdir -p $(dir $@)
+	$(top_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+handoff: slice-gds top-gds slice-abstract flat-extract $(TOP_BUILD)/depth_codec.lef $(HANDOFF_SDCS)
+	rm -rf $(HANDOFF)/codec_slice $(HANDOFF)/depth_codec
 	mkdir -p $(HANDOFF)/codec_slice $(HANDOFF)/depth_codec
 	cp $(SLICE_BUILD)/codec_slice.gds $(SLICE_BUILD)/codec_slice.lef $(SLICE_BUILD)/codec_slice_*.lib $(HANDOFF)/codec_slice/
-	cp $(TOP_BUILD)/depth_codec.gds $(HANDOFF)/depth_codec/
+	cp $(TOP_BUILD)/depth_codec.gds $(TOP_BUILD)/depth_codec.lef $(HANDOFF)/depth_codec/
 	for level in codec_slice depth_codec; do \
 		cp $(FLAT_DIR)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
-		for corner in slow fast; do cp $(FLAT_DIR)/$$level/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
-		for mode in $(MODES); do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
-		cp constraints/$$level/ports.sdc $(HANDOFF)/$$level/; \
+		for corner in slow typical fast; do cp $(FLAT_DIR)/$$level/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+		for mode in $(MODES); do cp $(HANDOFF)/sdc/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
-	cp constraints/depth_codec/clocks.sdc constraints/depth_codec/crossings.sdc $(HANDOFF)/depth_codec/
-	ls $(HANDOFF)/*
+	cd $(HANDOFF) && for file in $$(find codec_slice depth_codec -type f | sort); do \
+		printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file; \
+	done > MANIFEST
+	cat $(HANDOFF)/MANIFEST
+
+# The slice's abstract and timing views, committed for integration and checked by each whole sign-off run
+.PHONY: views
+views: slice-abstract
+	mkdir -p views/codec_slice
+	cp $(SLICE_BUILD)/codec_slice.lef $(SLICE_BUILD)/codec_slice_slow.lib $(SLICE_BUILD)/codec_slice_typical.lib \
+		$(SLICE_BUILD)/codec_slice_fast.lib views/codec_slice/
 
 # Power bumps of the top, as feed points for the sign-off's drop analysis
 signoff/depth_codec_bumps.toml: $(TOP_BUILD)/9_detail_route.def scripts/bump_sources.py

@@ -1,4 +1,4 @@
-# Abstract of the slice for the top: LEF and a timing view of each corner
+# Abstract of a level: its LEF and, for the slice, a timing view of each corner
 source [file join [file dirname [info script]] load.tcl]
 
 set stage $::env(STAGE)
@@ -7,6 +7,11 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+# The top hands over its abstract alone.
+if {![info exists ::env(VIEW_CORNER)]} {
+  exit
+}
 
 # Views are written from constraints without input drivers, which would
 # otherwise be counted into every arc, and one corner a session, because
