@@ -8,8 +8,8 @@ FLAT_SLICES := 8
 FLAT_MAX_INSERTION := 590
 FLAT_MAX_SKEW := 100
 FLAT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-# The kit's rules hold one model, which serves the slow and the fast corner alike.
-FLAT_MODELS := slow 0 fast 0
+# The kit's rules hold one model, which serves every corner alike.
+FLAT_MODELS := slow 0 typical 0 fast 0
 # setup at the slow corner, hold at both
 FLAT_CHECKS_slow := setup hold
 FLAT_CHECKS_fast := hold
