@@ -92,7 +92,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Scan ports and the TAP's ports in groups of their own, reported apart from the unit
+# Scan ports and the TAP's ports in groups of their own, judged and reported apart from the unit
 set apart_names {}
 foreach {group inputs outputs} {scan_ports {scan_en scan_in*} scan_out* tap_ports {jtag_tms jtag_tdi jtag_trst_n} jtag_tdo} {
   set inputs [get_ports -quiet $inputs]
@@ -128,7 +128,6 @@ proc figure {text} {
   puts $text
   puts $::figures $text
 }
-figure "$mode $corner: scan ports and the TAP's ports are reported apart and not judged, as their budgets are being changed"
 
 # the slices' pins, scan pins and the clock aside
 set into {}
@@ -165,11 +164,12 @@ foreach check $checks {
   foreach class {scan_ports tap_ports} {
     if {[dict exists $worst $class]} {
       set end [dict get $worst $class]
-      figure [format "%-8s %-5s %-5s %-22s %8.1f ps  apart %s" $mode $corner $check $class \
-        [get_property $end slack] [path_text $end]]
+      set slack [get_property $end slack]
+      figure [format "%-8s %-5s %-5s %-22s %8.1f ps  %s  %s" $mode $corner $check $class $slack \
+        [verdict [expr {$slack >= 0}]] [path_text $end]]
     }
   }
-  report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  report_checks -path_delay $delay -group_path_count 5 -sort_by_slack -fields {slew cap fanout input_pins} -digits 1 \
     > $reports/${mode}_${corner}_$check.rpt
 
   foreach {direction pins} [list top_to_slice $into slice_to_top $out_of] {
