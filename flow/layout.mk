@@ -73,6 +73,15 @@ doc/images/depth_codec_routed.png: $(TOP_BUILD)/depth_codec.gds flow/gds_picture
 	  -rd width=900 -rd height=710 -r flow/gds_picture.py > $(TOP_BUILD)/gds_picture.log 2>&1 \
 	  || { tail $(TOP_BUILD)/gds_picture.log; exit 1; }
 
+# the top's floorplan from the routed DEFs: slices, their SRAMs, the top's own cells and the clock entry
+doc/images/depth_codec_floorplan.png: $(TOP_BUILD)/9_detail_route.odb $(SLICE_BUILD)/9_detail_route.odb \
+  $(SLICE_BUILD)/codec_slice.lef flow/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd top_def=$(TOP_BUILD)/9_detail_route.def \
+	  -rd slice_def=$(SLICE_BUILD)/9_detail_route.def \
+	  -rd lefs="$(SLICE_BUILD)/codec_slice.lef $(SRAM_LEFS) $(KIT_LEFS)" -rd image=$@ -rd width=660 \
+	  -r flow/floorplan_picture.py > $(TOP_BUILD)/floorplan_picture.log 2>&1 \
+	  || { tail $(TOP_BUILD)/floorplan_picture.log; exit 1; }
+
 # reports of a stage, its picture and the floorplan check
 $(SLICE_BUILD)/reports/%.summary: $(SLICE_BUILD)/%.odb flow/report.tcl
 	$(slice_env) STAGE=$* $(PNR) -exit flow/report.tcl > $(SLICE_BUILD)/report_$*.log 2>&1 \
@@ -89,7 +98,7 @@ doc/images/depth_codec_placed.png: $(TOP_BUILD)/6_detail_place.odb flow/picture.
 	  $(OPENROAD) -exit flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail $(TOP_BUILD)/picture.log; exit 1; }
 
 .PHONY: slice-floorplan slice-place slice-cts slice-route slice-abstract slice-gds slice-check slice-picture \
-        top-floorplan top-place top-cts top-route top-gds top-check top-picture top-routed-picture
+        top-floorplan top-place top-cts top-route top-gds top-check top-picture top-routed-picture top-floorplan-picture
 slice-floorplan: $(SLICE_BUILD)/2_power_grid.odb
 slice-place: $(SLICE_BUILD)/reports/6_detail_place.summary
 slice-cts: $(SLICE_BUILD)/reports/7_clock_tree.summary
@@ -105,6 +114,7 @@ top-cts: $(TOP_BUILD)/reports/7_clock_tree.summary
 top-route: $(TOP_BUILD)/9_detail_route.odb
 top-gds: $(TOP_BUILD)/depth_codec.gds
 top-routed-picture: doc/images/depth_codec_routed.png
+top-floorplan-picture: doc/images/depth_codec_floorplan.png
 top-picture: doc/images/depth_codec_placed.png
 top-check: $(TOP_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/6_detail_place.def --settings flow/depth_codec.tcl \
