@@ -134,6 +134,9 @@ signoff:
 own-checks: reset-check scan-check-top bist-check-top flat-timing unit-ir
 	python3 scripts/check_cells.py
 	python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/9_detail_route.def --settings flow/codec_slice.tcl
+	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/9_detail_route.def --settings flow/depth_codec.tcl \
+		--lef $(SLICE_BUILD)/codec_slice.lef
 
 # Static drop of the unit: both levels' worst drop per rail, added and scaled to 1.25 times the workload power
 LEVEL_REPORTS := build/signoff/codec_slice/report.json build/signoff/depth_codec/report.json
