@@ -36,6 +36,12 @@ $(SLICE_BUILD)/codec_slice.lef: flow/abstract.tcl $(SLICE_BUILD)/$(SLICE_ABSTRAC
 	  $(slice_env) STAGE=$(SLICE_ABSTRACT_STAGE) VIEW_CORNER=$$corner $(PNR) -exit $< > $(SLICE_BUILD)/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(SLICE_BUILD)/abstract_$$corner.log; exit 1; }; \
 	done
+	sed -i '1s|^# generated-by: .*|# Abstract of the routed codec_slice, written by flow/abstract.tcl|' $@
+	for corner in slow typical fast; do \
+	  sed -i '1s|^/\* generated-by: .*|/* Timing view of the routed codec_slice at the $$corner corner, written by flow/abstract.tcl */|' \
+	    $(SLICE_BUILD)/codec_slice_$$corner.lib; \
+	done
+	! grep -l 'generated-by' $@ $(SLICE_BUILD)/codec_slice_*.lib
 
 # GDS: KLayout streams the routed DEF and merges the kit's cell layouts, and
 # at the top the slice's own GDS. Its technology file names the LEFs by full
