@@ -372,7 +372,7 @@ The memory BIST runs March C- on every macro of the unit at once:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
 all-zero and all-one words. That is 10 operations on each of 256 words, and
 a run takes 2,563 core cycles from the start pulse to the done flag (2,560
-operations, one output register and two compare stages), or 2.72 us. Each macro has a
+operations, one output register and two compare stages), or 2.42 us. Each macro has a
 sticky fail flag. At the end of a run the slice invalidates its tags without
 writing anything back and clears its mode cache, so software flushes the cache
 before it starts BIST.
@@ -495,9 +495,10 @@ top ports            depth 375 ps, memory 500 ps, AXI4-Lite 850 ps of external
                      delay, each against its own clock; other ports 40% of
                      their clock
 top scan ports       no budget outside the unit in ``func``, ``capture`` and
-                     ``bist`` (external delay 0, held to the core period
-                     alone), because they carry data only in shift; 40% of
-                     the 10 ns clock in ``shift``
+                     ``bist``, because they carry data only in shift, so they
+                     are held to the core period alone (an external delay of
+                     1 ps, the least that sign-off reads as set); 40% of the
+                     10 ns clock in ``shift``
 slice ports          registered at the pin; external delay of 75% of the
                      period, so the slice's share is at most 236 ps
 crossing paths       943 - 28 (uncertainty) - 40 (clock offset between levels)

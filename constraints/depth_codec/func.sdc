@@ -3,6 +3,7 @@
 set core_period 943.4
 set axil_divide 2
 set port_budget spec
+set scan_outside 1
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Scan shift is off in functional mode.

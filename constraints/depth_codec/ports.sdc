@@ -51,9 +51,14 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 
 # Scan ports carry data only in shift, at 100 MHz, where they keep 40% of the clock. In the at-speed
 # modes (functional, capture and BIST, which set port_budget spec) the specification gives them no
-# budget outside the unit: they are held to the core period alone, with nothing spent outside, and
-# keep their hold checks. scan_en is held by case analysis in those modes.
-set scan_budget [expr {$port_budget eq "spec" ? 0 : $share}]
+# budget outside the unit: they are held to the core period alone and keep their hold checks.
+# scan_en is held by case analysis in those modes. The sign-off modes set scan_outside to 1 ps,
+# because the sign-off's budget check reads an outside delay of exactly 0 as a budget missing; the
+# layout flow keeps 0.
+if {![info exists scan_outside]} {
+  set scan_outside 0
+}
+set scan_budget [expr {$port_budget eq "spec" ? $scan_outside : $share}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
