@@ -189,6 +189,35 @@ views: slice-abstract
 	cp $(SLICE_BUILD)/codec_slice.lef $(SLICE_BUILD)/codec_slice_slow.lib $(SLICE_BUILD)/codec_slice_typical.lib \
 		$(SLICE_BUILD)/codec_slice_fast.lib views/codec_slice/
 
+# Worst setup paths in func at SS and worst hold paths in shift at FF of each level, for the run records
+PATHS := build/checks/paths
+PATH_REPORTS := $(foreach level,codec_slice depth_codec,$(PATHS)/$(level)_func_slow.rpt $(PATHS)/$(level)_shift_fast.rpt)
+path_env = MODE_SDC=constraints/$(1)/$(2).sdc VIEW_CORNER=$(3) PATH_DELAY=$(4) OUT=$(5)
+$(PATHS)/codec_slice_%.rpt: flow/path_report.tcl $(SLICE_BUILD)/9_detail_route.odb
+	mkdir -p $(PATHS)
+	$(slice_env) $(call path_env,codec_slice,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(findstring slow,$*),max,min),$@) \
+		$(PNR) -exit $< > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+$(PATHS)/depth_codec_%.rpt: flow/path_report.tcl $(TOP_BUILD)/9_detail_route.odb
+	mkdir -p $(PATHS)
+	$(top_env) $(call path_env,depth_codec,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(findstring slow,$*),max,min),$@) \
+		$(PNR) -exit $< > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+.PHONY: path-reports
+path-reports: $(PATH_REPORTS)
+	for report in $(PATH_REPORTS) $(FLAT_DIR)/func_slow_setup.rpt $(FLAT_DIR)/shift_fast_hold.rpt; do \
+		python3 scripts/path_summary.py $$report || exit 1; done
+
+# Tables of the test and integration notes, generated from the routed layouts and the scan checks
+DOC_TOP_RUN ?= r23 (signed off in so7)
+DOC_SLICE_RUN ?= r21 (signed off in so5)
+.PHONY: doc-tables
+doc-tables:
+	python3 scripts/pin_map.py --run "$(DOC_TOP_RUN)" -o doc/generated/pin_map.rst $(TOP_BUILD)/9_detail_route.def
+	python3 scripts/pin_map.py --slice --run "$(DOC_SLICE_RUN)" -o doc/generated/slice_pins.rst \
+		views/codec_slice/codec_slice.lef
+	python3 scripts/chain_report.py --top $(TOP_BUILD)/9_detail_route.def --slice $(SLICE_BUILD)/9_detail_route.def \
+		--out doc/generated/scan_chains.rst --against build/checks/scan-check.log --against build/checks/scan-check-top.log
+
 # Power bumps of the top, as feed points for the sign-off's drop analysis
 signoff/depth_codec_bumps.toml: $(TOP_BUILD)/9_detail_route.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@
