@@ -1,44 +1,303 @@
 Integration notes
 =================
 
-This note lists what the GPU around the depth codec must provide, and what
-the block hands over. Ports, registers and ordering rules are in the
-*Depth codec interface*.
+The depth codec goes into the GPU as one hard block, ``depth_codec``, next to
+the render backend that it serves. Two rows of four codec slices sit around a
+horizontal crossbar strip. The depth-test ports leave the east edge at the
+height of the strip, each slice's memory-fabric port leaves the north or south
+edge beside its slice, and the register bus, the TAP, the resets and the clock
+enter from the west. This note gives what the GPU must provide at those edges
+and what the block hands over. Ports, registers and ordering rules are in the
+*Depth codec interface*, and the clocking and floorplan are derived in the
+*Depth codec specification*.
 
-Clocks and resets
------------------
+Unless a table names its own layout, the figures come from the routed slice
+of run r21 and the routed top of run r23, signed off in runs so5 and so6,
+both ending in ``SIGNOFF PASS``, and from the flat timing of both
+(``make flat-timing`` on r21 and r23).
 
-``core_clk`` enters at the southwest corner and drives an internal tree of
-about 420 to 470 ps at the slow corner, balanced with the slices' own trees.
-The render backends should allow for that insertion delay. ``clk_div_phase``
-must be high on alternate core cycles, distributed with the clock spine, and
-the AXI4-Lite master must use the ``axil_clk`` edges that follow its high
-samples. Both ``core_rst_n`` and ``axil_rst_n`` are synchronized inside, so
-they may be driven from any clock, and a core reset must last at least two
-core cycles. ``jtag_trst_n`` is an asynchronous reset.
+Die and pins
+------------
+
+The north row of slices is mirrored, so every slice has its crossbar side on
+the strip and its memory side on the die edge. A channel 11 um wide runs west
+of each slice column and one more east of the last column. The channels hold
+no cells and carry the wires between the strip and the edges.
+
+Signal pins are on M3 and M5 on the north and south edges and on M4 and M6 on
+the east and west edges. The memory port of slice S sits on the edge directly
+beside that slice, and the slice's 32 scan ports sit at the mouth of the
+channel west of it. The depth-test ports of both requesters are mixed in one
+group on the east edge, level with the strip. The west edge carries the
+AXI4-Lite port, the TAP, both resets, ``clk_div_phase``, ``scan_en`` and the
+top's own eight chains, with ``core_clk`` at its south end. The pins of
+``axil_araddr[1:0]``, ``axil_awaddr[1:0]``, ``axil_wdata[3]`` and
+``axil_wstrb`` are not read, as the register map allows, and lie at the two
+ends of the west edge. They still need a driver.
+
+The tables below are generated from the routed top by ``scripts/pin_map.py``
+and name the layout that they were read from.
+
+.. include:: generated/pin_map.rst
+
+The top routes signals on M1 to M7 and its power mesh on M8 and M9, so no GPU
+wire can cross the unit below the bump layer.
+
+Power
+-----
+
+The supply pins of the unit are its M9 straps, listed in the last table
+above. They run north to south over the whole die, and the bumps land on them
+directly. Bumps sit on a 50 um grid at (25 + 50i, 25 + 50j) um from the
+southwest corner, VDD where i + j is even and VSS where it is odd, which gives
+50 VDD and 49 VSS bumps. The M9 pitch is an eighth of the bump pitch, so each
+16 um pad covers two or three straps of its own net. The drop analysis of the
+top (so7) fed every such strap at 2 um steps along the pad, 1,200 points on
+VDD and 1,176 on VSS, so a bump plan off this grid needs a new analysis.
+Below M9, M8 straps of 2 um every 6 um cross the slices and meet their M7
+supply pins wherever they cross.
+
+The power below is that of the workload, the flush of full dirty caches of
+two-plane tiles on all eight slices at once, at TT over the testbench's
+window from 1,728.05 to 1,993.03 ns. Both figures are estimates, because the
+SRAMs count with the power of their typical views and 6 mW per 256x128 and
+3 mW per 256x64 macro, and the activity comes from a simulation without cell
+delays, which leaves out glitches.
+
+==========================  ==========  ===============================  ====
+level                       power       of which                         run
+==========================  ==========  ===============================  ====
+one slice                   47.35 mW    24.3 mW in its three SRAMs       so5
+unit                        399.8 mW    378.8 mW in the eight slices,    so7
+                                        6.1 mW in the top's clock tree
+==========================  ==========  ===============================  ====
+
+The drop limit of 3% per rail at 1.25 times the workload's power is shared
+between the two levels, because their drops add along the path from a bump to
+a cell. The slice was given 0.6% and the top 1.8% at the workload's own power.
+The slice's analysis holds its M7 pins ideal, and the top's takes each slice
+as the load of its own run at those pins. The project's own checks add the two
+levels' worst drops of each rail, scale the sum by 1.25 and hold it to 3%.
+
+=====================================  ========  ================  ================  =========
+drop, static, workload power           limit     VDD               VSS               run
+=====================================  ========  ================  ================  =========
+slice, M7 pins to cells                0.6%      0.241% (1.69 mV)  0.216% (1.51 mV)  so5
+top, bumps to slice pins and cells     1.8%      0.678% (4.74 mV)  0.708% (4.96 mV)  so7
+unit, sum of both x 1.25               3%        1.149%            1.155%            so5, so7
+=====================================  ========  ================  ================  =========
+
+Clocks
+------
+
+``core_clk`` runs on M7 from its pin to the centre of the strip, and from
+there as a balanced tree to the strip's registers and the eight slice clock
+pins. The tree is balanced at the registers, so each slice pin is reached
+earlier than the top's registers by the slice's own insertion delay. The
+limits are an insertion delay of 590 ps and a skew of 100 ps over every core
+register of the unit at every corner.
+
+=======================================  ===============  ===============  =============
+clock arrival, ps from the pin           SS               FF               run
+=======================================  ===============  ===============  =============
+slice clock pins                         238.1 to 248.2   164.9 to 175.9   r23
+every core register of the unit          423.4 to 452.1   280.8 to 314.2   flat, r21+r23
+skew over those registers                28.6             33.4             flat, r21+r23
+top's ``core_clk`` registers, mean       460.9            321.4            so7
+top's ``axil_clk`` registers, mean       448.0            305.0            so7
+=======================================  ===============  ===============  =============
+
+The flat timing and sign-off extract and derate the wires in their own ways,
+and sign-off puts the top's registers about 25 ps later at SS than the flat
+timing does. The port budgets follow sign-off's figures.
+
+The port budgets below are counted from the mean arrival at the top's
+registers, and sign-off found every ``core_clk`` port register within 14.6 ps
+of that mean at SS (so7, limit 5% of the period). The render backend, the
+memory fabric and the AXI4-Lite master should therefore clock their registers
+on these ports with the same insertion delay from the ``core_clk`` pin,
+460.9 ps at SS and 321.4 ps at FF. A GPU register clocked later than the
+mean loses the difference on paths into the unit and gains it on paths out of
+it, and hold works the other way round.
+
+The unit makes ``axil_clk``, the clock of the AXI4-Lite port, by gating
+``core_clk``. A phase flop samples ``clk_div_phase`` on every core edge, and
+when it has sampled a 1 at edge n, edge n+1 passes the gate. The GPU drives
+``clk_div_phase`` high on alternate core cycles, routed with the clock spine,
+and clocks its AXI4-Lite master on exactly those core edges that follow a
+sample of 1, so master and unit share one 530 MHz clock. The phase flop has no
+reset, so ``axil_clk`` runs through every reset as long as ``clk_div_phase``
+keeps toggling, which the AXI4-Lite reset needs. In shift, ``scan_en`` opens
+the gate on every core edge. In capture, the tester drives ``clk_div_phase``
+high on alternate core cycles from the last shift edge on, so that every
+``axil_clk`` path gets two core periods.
+
+Port timing
+-----------
+
+Each budget is the delay allowed outside the unit. For an input it runs from
+the clock's mean arrival at the top's registers to the pin, and for an output
+from the pin to the next edge at that mean arrival. The minimum outside delay
+is zero on every port. The unit was timed with each input driven by the kit's
+``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF. Every port but the
+clock inputs meets a buffer of its own at the pin.
+
+======================  ====================================  =============  ================  ==========
+interface               ports                                 clock          func, capture,    shift
+                                                                             bist
+======================  ====================================  =============  ================  ==========
+depth-test              ``dt0_*``, ``dt1_*``                  ``core_clk``   375 ps            4 ns
+memory fabric           ``mf0_*`` to ``mf7_*``                ``core_clk``   500 ps            4 ns
+AXI4-Lite               ``axil_*``, reset included            ``axil_clk``   850 ps            4 ns
+core reset, phase       ``core_rst_n``, ``clk_div_phase``     ``core_clk``   377.4 ps (40%)    4 ns
+scan                    ``scan_en``, ``scan_in``,             ``core_clk``   1 ps (none)       4 ns
+                        ``scan_out``
+TAP                     ``jtag_trst_n``, ``jtag_tms``,        ``jtag_tck``   16 ns             16 ns
+                        ``jtag_tdi``, ``jtag_tdo``
+======================  ====================================  =============  ================  ==========
+
+The shift budgets are 40% of the 10 ns shift clock, and the TAP's are 40% of
+TCK. The TAP samples its inputs on the rising edge of TCK and changes
+``jtag_tdo`` on the falling edge.
+
+The scan ports carry chain data in shift alone, so the at-speed modes give
+them no budget outside the unit. There the unit's own path to or from a scan
+pin must fit in one core period with nothing left for the GPU, and it keeps
+its hold check, while ``scan_en`` is held low. The constraints write that as
+an outside delay of 1 ps, because the sign-off reads an outside delay of
+exactly 0 as a budget that is missing. The GPU's scan wiring needs to
+meet only the shift budget.
+
+Resets
+------
+
+``core_rst_n`` and ``axil_rst_n`` each pass through two plain flops on their
+own clock, so both assertion and release are synchronous and an asynchronous
+source is safe. Their clocks must run while they are asserted. In scan and
+capture the synchronizers are bypassed and the tester drives each reset
+directly, which is why both pins also carry the budgets above. The TAP's flops
+take ``jtag_trst_n`` directly as an asynchronous clear.
+
+===============  ========================================================  ============================
+reset alone      effect                                                    must last
+===============  ========================================================  ============================
+``core_rst_n``   Every core register is cleared, with tags invalid         at least two core cycles
+                 (dirty tiles are lost), transfers and returns in flight
+                 dropped, credits zero, ``link_up`` low, counters and
+                 the configuration registers cleared. The depth-test
+                 ports are not ready. An AXI4-Lite access in flight
+                 completes, and a write while the core is in reset has
+                 no effect. After release each slice clears its mode
+                 cache for 256 cycles with its ports not ready.
+``axil_rst_n``   The AXI4-Lite interface is cleared and accepts nothing.   one ``axil_clk`` cycle (two
+                 The configuration registers keep their values and         core cycles), since it is
+                 depth traffic goes on.                                    sampled on ``axil_clk``
+``jtag_trst_n``  The TAP goes to Test-Logic-Reset with IDCODE selected     no clock needed, but the
+                 and the test control register cleared, which leaves       release is timed against
+                 every test mode and aborts a BIST run. After an aborted   TCK
+                 BIST run the core needs a core reset or an invalidate.
+===============  ========================================================  ============================
+
+The test control bits are TAP flops, so ``jtag_trst_n`` must be asserted at
+power-up for the unit to start in its functional mode, and it may simply stay
+low while the TAP is not in use.
 
 Memory fabric
 -------------
 
-Each slice's port starts with zero credits and expects the fabric to grant
-its full count when ``link_up`` rises. The fabric must cancel the responses
-of every request made before a fall of ``link_up``, including those that
-memory returns after it rises, and must hold room for twice its credit count
-or drain before it grants again. Responses have no backpressure.
+Each slice's port starts with no credits, and the fabric grants its full count
+(at most 15) when ``link_up`` rises. Each credit is returned by holding
+``credit`` high for one cycle. The fabric keeps the order of every request of
+one port and returns read data in request order, at most one beat a cycle,
+with no backpressure. The slice asks for a read only when it has room for all
+of its beats.
+
+When ``link_up`` falls, the fabric performs the writes that it had already
+accepted and cancels the responses and credits of every earlier request,
+including responses that memory returns after ``link_up`` has risen again. A
+stale beat cannot be told from a new one at the port, so this cancelling is
+required. Because up to a full credit count of old writes may still be queued
+when ``link_up`` rises, the fabric must buffer twice its credit count or drain
+those writes before it grants again.
 
 Software
 --------
 
-Software clears the mode table (every tile raw) before it sets
-``CONTROL[0]``, and sets both base addresses first. A flush covers every
-depth-test beat accepted before the ``COMMAND`` write. BIST invalidates every
-tile, so software flushes first.
+Software clears the mode table (every tile raw) and sets both base addresses
+before it sets ``CONTROL[0]``. A flush covers every depth-test beat accepted
+before the ``COMMAND`` write. A BIST run invalidates every tile without
+writing it back, so software flushes first.
+
+Test access
+-----------
+
+The TAP follows the IEEE 1149.1 state machine and protocol, with a 4-bit
+instruction register that captures ``4'b0001``. Its instructions are BYPASS
+(also every unused code), IDCODE, which Test-Logic-Reset selects, and three
+private ones. TEST_CTRL sets ``test_mode`` and ``bist_enable``, BIST_START
+starts the March C- run on all 24 SRAMs, and BIST_STATUS reads the done flag
+and the 24 fail flags. The codes and registers are in the *Depth codec
+interface*, section *TAP*, and the chains and BIST run time in the *Test
+note*.
+
+The unit has no boundary-scan register, and so neither EXTEST nor
+SAMPLE/PRELOAD, which the standard requires of a chip's TAP. Its ports are
+nets inside the GPU, not package pins, so there is no board interconnect for
+a boundary register to test. The GPU's own TAP and boundary register cover
+the package, and the logic behind the unit's ports is tested through the
+scan chains. The unit's TAP is therefore an embedded one, reached through the
+GPU's test access. Its ``jtag_tdo`` is driven low outside the shift states
+because it has no tristate, so the GPU selects it rather than wiring it onto
+a shared line. The IDCODE's manufacturer field is zero, and the chip's own
+IDCODE names the part.
+
+The 136 scan chains shift at 100 MHz with ``test_mode`` set through the TAP
+and ``scan_en`` high. Chains ``16S`` to ``16S+15`` belong to slice S and
+chains 128 to 135 to the top.
+
+Slice abstract
+--------------
+
+The slice is hardened once and placed eight times, and its abstract is handed
+over with the unit. The slice routes signals on M1 to M6 and has no signal on
+M7, where its supply straps are its pins. In the top each slice keeps a halo
+of 1.08 um, and a copy in the north row is mirrored about the x axis. The
+slice's height keeps the mirrored copy's M4 pins on the top's tracks.
+
+.. include:: generated/slice_pins.rst
+
+The top therefore crosses a slice only on M8 and M9.
+
+The Liberty views of the slice (slow, typical and fast) are written without
+input drivers, which the caller adds. The SRAMs have only a typical view, so
+every path through them is an estimate and carries a further 10% derate.
 
 Hand-off views
 --------------
 
-``make handoff`` builds, for each level, the GDS, the LEF abstract, the
-Liberty views of the slice, the routed netlist, the SPEF and the SDC of each
-mode, into ``build/handoff/``. The slice's SRAM macros are the kit's and have
-only a typical timing view, so paths through them carry a further 10%
-derate.
+``make handoff`` writes the views of both levels to ``build/handoff``, with a
+``MANIFEST`` that lists every file with its size in bytes and its SHA-256.
+
+==========  =========================================  =========================================
+view        ``codec_slice``                            ``depth_codec``
+==========  =========================================  =========================================
+GDS         the slice with its SRAMs                   the unit, the slice's GDS in its eight
+                                                       places
+LEF         the abstract above                         the unit's abstract, by the same command
+Liberty     slow, typical and fast                     none (timed from its netlist and SPEF)
+netlist     routed                                     routed, with the slices as instances
+SPEF        slow, typical and fast                     slow, typical and fast
+SDC         ``func``, ``shift``, ``capture``,          ``func``, ``shift``, ``capture``,
+            ``bist``                                   ``bist``
+==========  =========================================  =========================================
+
+The kit's extraction rules hold one model, so the three SPEF files carry the
+same parasitics and the corners differ in their cell views alone. Each SDC is
+written by the timer from the mode's constraints on the routed level, with the
+reference pin of every port budget resolved, so it reads without the
+project's scripts.
+
+The slice's LEF and Liberty views are also committed in ``views/codec_slice``
+for integration to read from the repository. Every whole sign-off run of the
+slice proves them equal to the views rebuilt from its routed layout, and
+``make views`` refreshes them.

@@ -27,3 +27,7 @@ r21,codec_slice,synthesized slice RTL,gds,2.2,0.0,11.2,0,0,12401,port buffers; e
 r22,depth_codec,synthesized top RTL with the kit-cell reset bypass,gds,-429.8,-33889.2,12.5,0,0,198680,M8 and M9 straps of 2 um every 6 and 6.25 um; port buffers; functional worst +25.8; hold buffers 4.8 %; SLVT 18.8 %; drop 0.53 % VDD and 0.56 % VSS at sign-off
 so3,codec_slice,routed slice of r21,sign-off,8.4,0.0,9.9,0,0,8813,whole run SIGNOFF PASS (27 passed) and recorded; clock slew 33.4 ps; drop 0.24 %; 47.4 mW
 so4,depth_codec,routed top of r22,sign-off,-264.7,-25930,11.5,0,0,7211,whole run SIGNOFF OPEN (28 passed) and recorded; register paths +2.3 ps; scan outputs miss the 40 % port limit (pending); drop 0.68 % VDD and 0.71 % VSS; DRC pass on 513 windows; 403 mW
+r23,depth_codec,synthesized top RTL; scan ports without an at-speed budget,gds,-12.4,-12.4,12.4,0,0,198475,router's worst is scan_en into the slices (held by case analysis at speed); core_clk registers +32.5; hold buffers 4.6 %; SLVT 13.0 %
+so5,codec_slice,routed slice of r21,sign-off,8.4,0.0,9.9,0,0,8813,whole run SIGNOFF PASS (29 passed) and recorded; committed views equal the rebuilt ones; die 23923 um2
+so6,depth_codec,routed top of r23,sign-off (stopped),,,,,,7006,sdc failed on the scan ports' outside delay of exactly 0; slack 96 of 96; stopped before DRC ended; nothing recorded
+so7,depth_codec,routed top of r23,sign-off,23.4,0.0,12.0,0,0,7006,whole run SIGNOFF PASS (29 passed) and recorded; scan ports at 1 ps; drop 0.68 % VDD and 0.71 % VSS; DRC pass on 513 windows; 399.8 mW

@@ -25,17 +25,17 @@ depth_codec,bench_encode_end_ns,1993.03
 depth_codec,bench_encode_start_ns,1728.05
 depth_codec,bench_encoder_lanes,8
 depth_codec,bench_hit_latency_cycles,8
-depth_codec,cell_area_um2,7211.46
+depth_codec,cell_area_um2,7006.39
 depth_codec,core_area_um2,248278
 depth_codec,die_area_um2,250450
 depth_codec,encode_rate,64
 depth_codec,excepted_endpoints,472
 depth_codec,exceptions,11
-depth_codec,hold_slack_ns,0.011463
+depth_codec,hold_slack_ns,0.011995
 depth_codec,max_delays_ns,32.8302
 depth_codec,period_ns,0.9434
-depth_codec,power_mw,403.303
-depth_codec,setup_slack_ns,-0.264732
-depth_codec,synth_cells,25679
+depth_codec,power_mw,399.823
+depth_codec,setup_slack_ns,0.023355
+depth_codec,synth_cells,25883
 depth_codec,timed_endpoints,101068
-depth_codec,wire_length_um,1.1593e+06
+depth_codec,wire_length_um,1.17524e+06
