@@ -38,7 +38,7 @@ $(SLICE_BUILD)/codec_slice.lef: flow/abstract.tcl $(SLICE_BUILD)/$(SLICE_ABSTRAC
 	done
 	sed -i '1s|^# generated-by: .*|# Abstract of the routed codec_slice, written by flow/abstract.tcl|' $@
 	for corner in slow typical fast; do \
-	  sed -i '1s|^/\* generated-by: .*|/* Timing view of the routed codec_slice at the $$corner corner, written by flow/abstract.tcl */|' \
+	  sed -i "1s|^/\* generated-by: .*|/* Timing view of the routed codec_slice at the $$corner corner, written by flow/abstract.tcl */|" \
 	    $(SLICE_BUILD)/codec_slice_$$corner.lib; \
 	done
 	! grep -l 'generated-by' $@ $(SLICE_BUILD)/codec_slice_*.lib
