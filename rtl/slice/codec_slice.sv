@@ -1,7 +1,14 @@
 // Codec slice: one eighth of the depth codec, hardened once and placed
 // eight times. It caches 32 uncompressed tiles, compresses victims on their
 // way to memory and decompresses fills on their way back.
-module codec_slice (
+
+`ifndef DEPTH_CODEC_ENCODER_LANES
+`define DEPTH_CODEC_ENCODER_LANES 8
+`endif
+
+module codec_slice #(
+  parameter int LANES = `DEPTH_CODEC_ENCODER_LANES
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -336,7 +343,7 @@ module codec_slice (
   logic [383:0] encoder_result_data;
 
   tile_encoder #(
-    .LANES (8)
+    .LANES (LANES)
   ) u_encoder (
     .clk          (core_clk),
     .rst_n        (rst_n),

@@ -2,7 +2,9 @@
 // reset, the configuration registers by the core reset, so an access that
 // meets a core reset still completes but its write has no effect. A COMMAND
 // write raises command_request for one axil cycle, which is two core cycles.
-module axil_regs (
+module axil_regs #(
+  parameter int ENCODER_LANES = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
@@ -48,6 +50,7 @@ module axil_regs (
   localparam logic [5:0] STATUS        = 6'h05;
   localparam logic [5:0] COUNTER_SEL   = 6'h06;
   localparam logic [5:0] COUNTER_VALUE = 6'h07;
+  localparam logic [5:0] CONFIG        = 6'h08;
 
   logic        accepting;
   logic        address_held;
@@ -146,6 +149,7 @@ module axil_regs (
       STATUS:        read_value = {22'd0, ~core_rst_n, command_busy, slice_idle};
       COUNTER_SEL:   read_value = {25'd0, counter_index, 1'b0, counter_slice};
       COUNTER_VALUE: read_value = counter_value;
+      CONFIG:        read_value = {28'd0, 4'(ENCODER_LANES)};
       default:       read_value = 32'd0;
     endcase
   end

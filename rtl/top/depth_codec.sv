@@ -1,6 +1,15 @@
 // Depth codec: eight codec slices behind a crossbar, with AXI4-Lite
 // registers, an IEEE 1149.1 TAP and the clock and reset logic.
-module depth_codec (
+
+// Encoder lanes of every slice, 8 or 4. The hardened slice is instantiated
+// without parameters, so both levels take this one build setting.
+`ifndef DEPTH_CODEC_ENCODER_LANES
+`define DEPTH_CODEC_ENCODER_LANES 8
+`endif
+
+module depth_codec #(
+  parameter int ENCODER_LANES = `DEPTH_CODEC_ENCODER_LANES
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         clk_div_phase,
@@ -268,7 +277,9 @@ module depth_codec (
   );
 
   // registers and commands
-  axil_regs u_axil_regs (
+  axil_regs #(
+    .ENCODER_LANES   (ENCODER_LANES)
+  ) u_axil_regs (
     .clk             (axil_clk),
     .rst_n           (axil_reset_n),
     .core_rst_n      (rst_west_n),
@@ -390,6 +401,10 @@ module depth_codec (
     .xb_rsp_row    (xb_rsp_row),
     .xb_rsp_data   (xb_rsp_data)
   );
+
+  if (ENCODER_LANES != `DEPTH_CODEC_ENCODER_LANES) begin : g_lanes
+    $error("ENCODER_LANES follows DEPTH_CODEC_ENCODER_LANES, which the slices take");
+  end
 
   // slices: north row 0-3 and south row 4-7, column s mod 4 from the west
   for (genvar s = 0; s < 8; s++) begin : g_slice
