@@ -3,8 +3,13 @@
 // row 0 plane B's residual at column c is the second difference at c+2), and
 // one more checker per column covers a plane that continues row 0 with its
 // slope. The slopes, dy and row 1's residual sums are held for later stages.
-module enc_head (
+// With four lanes the search runs in the row's second cycle, once the east
+// half's residuals are in, with the west half's held by the one-plane lanes.
+module enc_head #(
+  parameter int LANES = 8
+) (
   input  logic         clk,
+  input  logic         advance,       // the row's last cycle
   input  logic         load,          // row 0 or 1 in the input register
   input  logic [2:0]   row_index,
   input  logic [255:0] depth,
@@ -150,12 +155,14 @@ module enc_head (
       step_y_a <= z[0] - above_first;
       step_y_b <= z[7] - above_last;
     end
-    residual_sum_a <= next_sum_a;
-    residual_sum_b <= next_sum_b;
-    for (int c = 0; c < 8; c++) begin
-      codes[2*c +: 2] <= next_mask[c] ? code_a[c] : code_b[c];
+    if (LANES == 8 || advance) begin
+      residual_sum_a <= next_sum_a;
+      residual_sum_b <= next_sum_b;
+      for (int c = 0; c < 8; c++) begin
+        codes[2*c +: 2] <= next_mask[c] ? code_a[c] : code_b[c];
+      end
+      fit <= |valid;
     end
-    fit <= |valid;
   end
 
 endmodule

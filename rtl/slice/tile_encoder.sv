@@ -1,11 +1,15 @@
-// Encoder of a victim tile, one row a cycle. A row is registered on input,
-// checked for the one-plane form and for the breaks of rows 0 and 1 in its
-// first stage, and runs the two-plane row recurrence in its second, which holds
-// the plane values of the last two rows. The packer writes each row's fields
-// as they come out and queues the finished tile. Row 7 is held back only while
-// two finished tiles wait to be taken.
+// Encoder of a victim tile. A row is registered on input, checked for the
+// one-plane form and for the breaks of rows 0 and 1 in its first stage, and
+// runs the two-plane row recurrence in its second, which holds the plane values
+// of the last two rows. The packer writes each row's fields as they come out
+// and queues the finished tile. Row 7 is held back only while two finished
+// tiles wait to be taken.
+//
+// With eight lanes each stage takes a row a cycle. With four, each stage takes
+// two cycles a row, the west half (columns 0 to 3) and then the east half, and
+// a new row is taken only in a row's second cycle, so a tile takes 16 cycles.
 module tile_encoder #(
-  parameter int LANES = 8            // pixels a cycle; only 8 (one row a cycle) is built
+  parameter int LANES = 8            // pixels a cycle: 8 or 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,8 +22,8 @@ module tile_encoder #(
   output logic [383:0] result_data
 );
 
-  if (LANES != 8) begin : g_lanes
-    $error("tile_encoder is built for LANES = 8 only");
+  if (LANES != 8 && LANES != 4) begin : g_lanes
+    $error("tile_encoder is built for LANES = 8 or 4");
   end
 
   // input handshake
@@ -27,8 +31,9 @@ module tile_encoder #(
   logic [1:0] pending;       // row 7 accepted, result not yet taken
   logic       accept;
   logic       taken;
+  logic       in_free;
 
-  assign row_ready = !(row_count == 3'd7 && pending == 2'd2);
+  assign row_ready = in_free && !(row_count == 3'd7 && pending == 2'd2);
   assign accept    = row_valid && row_ready;
   assign taken     = result_valid && result_ready;
 
@@ -42,6 +47,28 @@ module tile_encoder #(
   logic [255:0] delay_depth2;
   logic         pack_valid;
   logic [2:0]   pack_row;
+  logic         in_half;       // second cycle of the row in a stage
+  logic         delay_half;
+  logic         row_done;
+
+  // With eight lanes every cycle is a row's last.
+  if (LANES == 4) begin : g_halves
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_half    <= 1'b0;
+        delay_half <= 1'b0;
+      end else begin
+        in_half    <= in_valid && !in_half;
+        delay_half <= delay_valid && !delay_half;
+      end
+    end
+  end else begin : g_rows
+    assign in_half    = 1'b1;
+    assign delay_half = 1'b1;
+  end
+
+  assign in_free  = !in_valid || in_half;
+  assign row_done = in_valid && in_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,16 +86,18 @@ module tile_encoder #(
       end else if (taken && !(accept && row_count == 3'd7)) begin
         pending <= pending - 2'd1;
       end
-      in_valid    <= accept;
-      delay_valid <= in_valid;
-      pack_valid  <= delay_valid;
+      in_valid    <= accept || (in_valid && !in_half);
+      delay_valid <= row_done || (delay_valid && !delay_half);
+      pack_valid  <= delay_valid && delay_half;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_depth <= row_data;
-    in_row   <= row_count;
-    if (in_valid) begin
+    if (LANES == 8 || in_free) begin
+      in_depth <= row_data;
+      in_row   <= row_count;
+    end
+    if (row_done) begin
       delay_depth  <= in_depth;
       delay_depth2 <= delay_depth;
       delay_row    <= in_row;
@@ -91,8 +120,11 @@ module tile_encoder #(
   logic [3:0]  residual_sum_a;
   logic [3:0]  residual_sum_b;
 
-  enc_one_plane u_one_plane (
+  enc_one_plane #(
+    .LANES          (LANES)
+  ) u_one_plane (
     .clk            (clk),
+    .half           (in_half),
     .row_index      (in_row),
     .depth          (in_depth),
     .depth_above    (delay_depth),
@@ -103,9 +135,12 @@ module tile_encoder #(
     .fit            (one_fit)
   );
 
-  enc_head u_head (
+  enc_head #(
+    .LANES          (LANES)
+  ) u_head (
     .clk            (clk),
-    .load           (in_valid && in_row[2:1] == 2'b00),
+    .advance        (in_half),
+    .load           (row_done && in_row[2:1] == 2'b00),
     .row_index      (in_row),
     .depth          (in_depth),
     .above_first    (delay_depth[31:0]),
@@ -128,8 +163,11 @@ module tile_encoder #(
   logic [3:0]  two_break;
   logic        two_fit;
 
-  enc_planes u_planes (
+  enc_planes #(
+    .LANES          (LANES)
+  ) u_planes (
     .clk            (clk),
+    .half           (delay_half),
     .load           (delay_valid),
     .row_index      (delay_row),
     .depth          (delay_depth),
@@ -152,7 +190,7 @@ module tile_encoder #(
   tile_packer u_packer (
     .clk            (clk),
     .rst_n          (rst_n),
-    .row_load       (delay_valid),
+    .row_load       (delay_valid && delay_half),
     .row_index      (delay_row),
     .depth_left     (delay_depth[63:0]),
     .depth_right    (delay_depth[255:192]),
