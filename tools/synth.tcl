@@ -1,14 +1,15 @@
 # gatesyn script for one level: gatesyn tools/synth.tcl KEY=VALUE ..
-#   top=NAME sdc=FILE files=LIST out=DIR [param=NAME=VALUE ..] [blackbox=MODULE ..] [macro_lib=FILE ..]
-#   [dont_use=PATTERN ..] [keep_net=NAME ..] [threads=N] [effort=LEVEL]
+#   top=NAME sdc=FILE files=LIST out=DIR [param=NAME=VALUE ..] [define=NAME=VALUE ..] [blackbox=MODULE ..]
+#   [macro_lib=FILE ..] [dont_use=PATTERN ..] [keep_net=NAME ..] [threads=N] [effort=LEVEL] [hierarchy=across]
 
-set settings [dict create param {} blackbox {} macro_lib {} dont_use {} keep_net {} threads 4 effort medium]
+set settings [dict create param {} define {} blackbox {} macro_lib {} dont_use {} keep_net {} threads 4 \
+    effort medium hierarchy {}]
 foreach word $argv {
     set split [string first = $word]
     if {$split < 1} { error "expected KEY=VALUE, got '$word'" }
     set key [string range $word 0 $split-1]
     set value [string range $word $split+1 end]
-    if {$key in {param blackbox macro_lib dont_use keep_net}} {
+    if {$key in {param define blackbox macro_lib dont_use keep_net}} {
         dict lappend settings $key $value
     } else {
         dict set settings $key $value
@@ -53,8 +54,15 @@ foreach line [split [read $list] \n] {
 close $list
 set read_options [list -top $top -ignore_assertions]
 foreach parameter [dict get $settings param] { lappend read_options -parameter $parameter }
+foreach definition [dict get $settings define] { lappend read_options -define $definition }
 foreach module [dict get $settings blackbox] { lappend read_options -blackbox $module }
 read_rtl {*}$read_options $files
+
+# Cells grouped into the modules of the text, for counts by module. Logic is still optimised across the
+# borders, so the cells should be those of the flat netlist; compare cells.txt of both runs.
+if {[dict get $settings hierarchy] eq "across"} {
+    set_keep_hierarchy -all -across
+}
 
 # Registers as written, for the register-by-register proofs
 set_register_policy keep
@@ -84,6 +92,9 @@ synthesize -effort [dict get $settings effort] -stages $out/stages
 write_netlist $out/$top.v
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
+if {[dict get $settings hierarchy] eq "across"} {
+    report_cell_usage > $out/modules.txt
+}
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 -format end > $out/endpoints.txt
 report_checks > $out/worst_path.txt

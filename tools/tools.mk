@@ -40,13 +40,20 @@ synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 # Synthesis
-$(SLICE_NETLIST): tools/synth.tcl designs/codec_slice.json $(SLICE_FILES) $(wildcard constraints/codec_slice/*.sdc) | build
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	printf '%s\n' $(SLICE_FILES) > $(@D)/files.f
-	$(SYNTH_EXE) --run-record $(@D)/run.json tools/synth.tcl top=codec_slice out=$(@D) files=$(@D)/files.f \
-		sdc=constraints/codec_slice/func.sdc threads=$(SYNTH_THREADS) 2> $(@D)/synth.log
-	grep -h 'FLOW-040\|PROOF-001' $(@D)/synth.log
+# $(1) folder, $(2) sources, $(3) further words for the script
+define slice_synth
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/files.f
+	$(SYNTH_EXE) --run-record $(1)/run.json tools/synth.tcl top=codec_slice out=$(1) files=$(1)/files.f \
+		sdc=constraints/codec_slice/func.sdc threads=$(SYNTH_THREADS) $(3) 2> $(1)/synth.log
+	grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
+endef
+
+# The rule names the folder, not SLICE_NETLIST, so that a layout of another netlist never synthesizes into it
+$(SLICE_SYNTH_DIR)/codec_slice.v: tools/synth.tcl designs/codec_slice.json $(SLICE_FILES) \
+  $(wildcard constraints/codec_slice/*.sdc) | build
+	$(call slice_synth,$(@D),$(SLICE_FILES),)
 
 $(TOP_NETLIST): tools/synth.tcl designs/depth_codec.json $(TOP_FILES) $(wildcard constraints/depth_codec/*.sdc) $(SLICE_LIB_USED) | build
 	rm -rf $(@D)
@@ -63,19 +70,23 @@ EQUIV_LIBS := $(KIT_CELL_LIBS) $(KIT_SRAM_LIBS)
 comma := ,
 space := $(subst ,, )
 
-# $(1) level, $(2) netlist, $(3) stages, $(4) job template, $(5) folder name, $(6) ports the netlist lacks
+# $(1) level, $(2) netlist, $(3) stages, $(4) job template, $(5) folder name, $(6) ports the netlist lacks,
+# $(7) sources of the reference when not the level's own. The folder is emptied first, so its name is
+# stripped and must not be empty: a call continued over lines puts a space before it.
 define equiv_run
-	rm -rf $(realpath build)/$(5)
-	mkdir -p $(realpath build)/$(5)/in
-	cp $(2) $(realpath build)/$(5)/in/netlist.v
-	$(if $(3),cp -r $(3) $(realpath build)/$(5)/in/stages)
-	$(if $(6),python3 tools/eqcheck/remove_ports.py $(realpath build)/$(5)/in/netlist.v $(6))
+	test -n "$(strip $(5))" -a -d "$(realpath build)"
+	rm -rf $(realpath build)/$(strip $(5))
+	mkdir -p $(realpath build)/$(strip $(5))/in
+	cp $(2) $(realpath build)/$(strip $(5))/in/netlist.v
+	$(if $(3),cp -r $(3) $(realpath build)/$(strip $(5))/in/stages)
+	$(if $(6),python3 tools/eqcheck/remove_ports.py $(realpath build)/$(strip $(5))/in/netlist.v $(6))
 	@$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(filter depth_codec,$(1)),--blackbox codec_slice) \
-		$(addprefix --remove-port ,$(6)) --findings $(realpath build)/$(5)/in/reference.findings \
-		-o $(realpath build)/$(5)/in/reference.v $(call design_files,designs/$(1).json) 2> $(realpath build)/$(5)/reference.log
+		$(addprefix --remove-port ,$(6)) --findings $(realpath build)/$(strip $(5))/in/reference.findings \
+		-o $(realpath build)/$(strip $(5))/in/reference.v $(or $(7),$(call design_files,designs/$(1).json)) \
+		2> $(realpath build)/$(strip $(5))/reference.log
 	@sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
-		-e 's|@THREADS@|$(EQUIV_THREADS)|' $(4) > $(realpath build)/$(5)/job.yaml
-	cd $(realpath build)/$(5) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+		-e 's|@THREADS@|$(EQUIV_THREADS)|' $(4) > $(realpath build)/$(strip $(5))/job.yaml
+	cd $(realpath build)/$(strip $(5)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
 		status=$$?; grep -h 'Verdict' equiv.log; exit $$status
 endef
 
@@ -93,3 +104,91 @@ equiv-top: $(TOP_NETLIST)
 equiv-slice-placed:
 	test -f "$(SLICE_PLACED_NETLIST)"
 	$(call equiv_run,codec_slice,$(SLICE_PLACED_NETLIST),,tools/eqcheck/codec_slice_scan.yaml,equiv_codec_slice_placed,scan_out)
+
+# Trial synthesis of the slice at a lane count: the release script and settings, with the lane define alone.
+# A second run keeps the modules as groups of the same cells, for the encoder's and the packer's shares.
+LANES ?= 8
+TRIAL_DIR = build/trial_lanes$(LANES)
+TRIAL_NETLIST = $(TRIAL_DIR)/synth/codec_slice.v
+SLICE_SYNTH_INPUTS := tools/synth.tcl designs/codec_slice.json $(SLICE_FILES) $(wildcard constraints/codec_slice/*.sdc)
+
+.PHONY: trial-synth
+trial-synth: $(TRIAL_NETLIST) $(TRIAL_DIR)/modules/codec_slice.v
+
+build/trial_lanes%/synth/codec_slice.v: $(SLICE_SYNTH_INPUTS) | build
+	$(call slice_synth,$(@D),$(SLICE_FILES),define=DEPTH_CODEC_ENCODER_LANES=$*)
+
+build/trial_lanes%/modules/codec_slice.v: $(SLICE_SYNTH_INPUTS) | build
+	$(call slice_synth,$(@D),$(SLICE_FILES),define=DEPTH_CODEC_ENCODER_LANES=$* hierarchy=across)
+
+# the trial netlist against the RTL at the same lane count
+TRIAL_SOURCES = -D DEPTH_CODEC_ENCODER_LANES=$(LANES) $(SLICE_FILES)
+SLICE_JOB := tools/eqcheck/codec_slice.yaml
+.PHONY: equiv-trial
+equiv-trial: $(TRIAL_NETLIST)
+	$(call equiv_run,codec_slice,$(TRIAL_NETLIST),$(TRIAL_DIR)/synth/stages,$(SLICE_JOB),equiv_trial_lanes$(LANES),,$(TRIAL_SOURCES))
+
+# Equivalence of the slice RTL at eight lanes to the RTL frozen for the release. The frozen sources are
+# taken from git into a folder of their own; the bad case changes one operator in a copy of them.
+FROZEN_RTL_COMMIT := 246ae50
+FROZEN_RTL_DIR := build/equiv_frozen_rtl
+FROZEN_BAD_DIR := build/equiv_frozen_rtl_bad
+FROZEN_SYNTH_DIR := build/synth_codec_slice_frozen
+LANES8_DIR := build/trial_lanes8/synth
+FROZEN_JOB ?= equiv_codec_slice_frozen
+FROZEN_SOURCES ?= $(FROZEN_RTL_DIR)/sources.f
+
+$(FROZEN_RTL_DIR)/sources.f: | build
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git show $(FROZEN_RTL_COMMIT):designs/codec_slice.json > $(@D)/codec_slice.json
+	for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+			$(@D)/codec_slice.json); do \
+		mkdir -p $(@D)/$$(dirname $$file); \
+		git show $(FROZEN_RTL_COMMIT):$$file > $(@D)/$$file || exit 1; \
+		echo $(@D)/$$file; \
+	done > $@.part
+	mv $@.part $@
+
+# the bad copy: the fit check's code takes the bias off instead of adding it
+$(FROZEN_BAD_DIR)/sources.f: $(FROZEN_RTL_DIR)/sources.f
+	rm -rf $(@D)
+	cp -r $(FROZEN_RTL_DIR) $(@D)
+	sed -i 's/carry_word\[1:0\] + BIAS;/carry_word[1:0] - BIAS;/' $(@D)/rtl/slice/enc_fit.sv
+	! cmp -s $(FROZEN_RTL_DIR)/rtl/slice/enc_fit.sv $(@D)/rtl/slice/enc_fit.sv
+	sed 's|^$(FROZEN_RTL_DIR)/|$(@D)/|' $< > $@
+
+.PHONY: equiv-slice-frozen equiv-slice-frozen-bad synth-slice-frozen compare-slice-frozen
+equiv-slice-frozen: $(LANES8_DIR)/codec_slice.v $(FROZEN_SOURCES)
+	$(call equiv_run,codec_slice,$(LANES8_DIR)/codec_slice.v,$(LANES8_DIR)/stages,$(SLICE_JOB),$(FROZEN_JOB),,$(shell cat $(FROZEN_SOURCES)))
+
+# passes only on eqcheck's answer that the two differ (exit 1); no answer or a crash is no pass
+equiv-slice-frozen-bad: $(LANES8_DIR)/codec_slice.v $(FROZEN_BAD_DIR)/sources.f
+	! $(MAKE) --no-print-directory equiv-slice-frozen FROZEN_JOB=$(FROZEN_JOB)_bad FROZEN_SOURCES=$(FROZEN_BAD_DIR)/sources.f
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(realpath build)/$(FROZEN_JOB)_bad/equiv.log
+
+# The frozen RTL through the same script, for a byte comparison with the eight-lane netlist
+synth-slice-frozen: $(FROZEN_SYNTH_DIR)/codec_slice.v
+$(FROZEN_SYNTH_DIR)/codec_slice.v: tools/synth.tcl $(FROZEN_RTL_DIR)/sources.f $(wildcard constraints/codec_slice/*.sdc)
+	$(call slice_synth,$(@D),$(shell cat $(FROZEN_RTL_DIR)/sources.f),)
+
+compare-slice-frozen: $(FROZEN_SYNTH_DIR)/codec_slice.v $(LANES8_DIR)/codec_slice.v $(SLICE_SYNTH_DIR)/codec_slice.v
+	for netlist in $(LANES8_DIR)/codec_slice.v $(SLICE_SYNTH_DIR)/codec_slice.v; do \
+		if cmp -s $< $$netlist; then echo "$$netlist: equal byte for byte to $<"; \
+		else echo "$$netlist: differs from $< in $$(diff $< $$netlist | grep -c '^[<>]') lines"; fi; \
+	done
+
+# Figures of both trials side by side. The bad case is the eight-lane trial without its slack estimate.
+TRIAL_BAD_DIR := build/trial_bad
+.PHONY: trial-figures trial-figures-bad
+trial-figures: $(foreach lanes,8 4,build/trial_lanes$(lanes)/synth/codec_slice.v build/trial_lanes$(lanes)/modules/codec_slice.v)
+	python3 tools/trial_figures.py build/trial_lanes8 build/trial_lanes4
+
+trial-figures-bad: build/trial_lanes8/synth/codec_slice.v build/trial_lanes8/modules/codec_slice.v
+	rm -rf $(TRIAL_BAD_DIR)
+	mkdir -p $(TRIAL_BAD_DIR)
+	cp -r build/trial_lanes8/synth build/trial_lanes8/modules $(TRIAL_BAD_DIR)/
+	sed -i '/FLOW-040/d' $(TRIAL_BAD_DIR)/synth/synth.log
+	! python3 tools/trial_figures.py build/trial_lanes8 $(TRIAL_BAD_DIR) > $(TRIAL_BAD_DIR)/figures.log 2>&1
+	cat $(TRIAL_BAD_DIR)/figures.log
+	grep -q '^FAIL $(TRIAL_BAD_DIR): no FLOW-040' $(TRIAL_BAD_DIR)/figures.log
