@@ -218,6 +218,15 @@ doc-tables:
 	python3 scripts/chain_report.py --top $(TOP_BUILD)/9_detail_route.def --slice $(SLICE_BUILD)/9_detail_route.def \
 		--out doc/generated/scan_chains.rst --against build/checks/scan-check.log --against build/checks/scan-check-top.log
 
+# Placed trial of the slice at a lane count (LANES, from tools/tools.mk): its own stages to detailed
+# placement on the trial netlist, the stage's reports, the floorplan check and a picture
+.PHONY: trial-place
+trial-place: $(TRIAL_NETLIST)
+	$(MAKE) --no-print-directory SLICE_BUILD=$(TRIAL_DIR)/codec_slice SLICE_NETLIST=$(TRIAL_NETLIST) \
+		SLICE_PICTURE=doc/images/codec_slice_lanes$(LANES)_placed.png \
+		$(TRIAL_DIR)/codec_slice/reports/6_detail_place.summary $(TRIAL_DIR)/codec_slice/reports/6_detail_place.paths.txt \
+		slice-check slice-picture
+
 # Power bumps of the top, as feed points for the sign-off's drop analysis
 signoff/depth_codec_bumps.toml: $(TOP_BUILD)/9_detail_route.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@

@@ -96,7 +96,13 @@ $(TOP_BUILD)/reports/%.summary: $(TOP_BUILD)/%.odb flow/report.tcl
 	$(top_env) STAGE=$* $(PNR) -exit flow/report.tcl > $(TOP_BUILD)/report_$*.log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/report_$*.log; exit 1; }
 
-doc/images/codec_slice_placed.png: $(SLICE_BUILD)/6_detail_place.odb flow/picture.tcl
+# worst setup paths of a placed slice, and those of its encoder's row recurrence
+$(SLICE_BUILD)/reports/%.paths.txt: $(SLICE_BUILD)/%.odb flow/encoder_paths.tcl
+	$(slice_env) STAGE=$* OUT=$(SLICE_BUILD)/reports/$*.paths $(PNR) -exit flow/encoder_paths.tcl \
+	  > $(SLICE_BUILD)/paths_$*.log 2>&1 || { tail -30 $(SLICE_BUILD)/paths_$*.log; exit 1; }
+
+SLICE_PICTURE ?= doc/images/codec_slice_placed.png
+$(SLICE_PICTURE): $(SLICE_BUILD)/6_detail_place.odb flow/picture.tcl
 	$(slice_env) DEF=$(SLICE_BUILD)/6_detail_place.def IMAGE=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1 || { tail $(SLICE_BUILD)/picture.log; exit 1; }
 doc/images/depth_codec_placed.png: $(TOP_BUILD)/6_detail_place.odb flow/picture.tcl
@@ -111,7 +117,7 @@ slice-cts: $(SLICE_BUILD)/reports/7_clock_tree.summary
 slice-route: $(SLICE_BUILD)/9_detail_route.odb
 slice-abstract: $(SLICE_BUILD)/codec_slice.lef
 slice-gds: $(SLICE_BUILD)/codec_slice.gds
-slice-picture: doc/images/codec_slice_placed.png
+slice-picture: $(SLICE_PICTURE)
 slice-check: $(SLICE_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/6_detail_place.def --settings flow/codec_slice.tcl
 top-floorplan: $(TOP_BUILD)/2_power_grid.odb
