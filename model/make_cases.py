@@ -163,6 +163,45 @@ def two_plane_cases(rng):
     return tiles
 
 
+def left_break_cases(rng):
+    """Two-plane tiles whose breaks in rows 0 and 1 lie in columns 1 to 3."""
+    tiles = [
+        [[1000 + 10 * r if c < 2 else 5000 + 3 * (7 - c) + 7 * r for c in range(8)] for r in range(8)]
+    ]
+    if breaks_of(df.encode(tiles[0])[1])[:2] != [2, 2]:
+        raise RuntimeError("the two-plane example is not coded with breaks of 2 in rows 0 and 1")
+
+    # rising, falling, wrapping past 2^32, wrapping below 0, steep
+    slopes = [
+        lambda: (rng.randrange(1 << 32), rng.randrange(1, 99), rng.randrange(1, 99)),
+        lambda: (rng.randrange(1 << 32), -rng.randrange(1, 99), -rng.randrange(1, 99)),
+        lambda: (df.MASK - rng.randrange(8), rng.randrange(1, 40), rng.randrange(1, 40)),
+        lambda: (rng.randrange(8), -rng.randrange(1, 40), rng.randrange(-40, 40)),
+        lambda: (rng.randrange(1 << 32), rng.choice([1, -1]) << 30, -(1 << 31) + rng.randrange(99)),
+    ]
+    # Plane A owns at most three columns of rows 0 and 1, so a break of 2 in
+    # row 0 or 1 in row 1 leaves it only its exact pixels there.
+    for head in [(2, 1), (2, 2), (2, 3), (3, 1), (3, 2), (3, 3)]:
+        for slope in slopes:
+            for rounded in (False, True):
+                for _ in range(1000):
+                    breaks = list(head)
+                    while len(breaks) < 8:
+                        breaks.append(min(8, max(0, breaks[-1] + rng.choice([-1, 0, 1]))))
+                    anchor, step_x, step_y = slope()
+                    plane_a = (rounded_plane(anchor, 4 * step_x + rng.randrange(-2, 3), 4 * step_y, 4)
+                               if rounded else linear_plane(anchor, step_x, step_y))
+                    plane_b = linear_plane(*slope())
+                    tile = two_plane_tile(plane_a, plane_b, breaks)
+                    mode, bits, _ = df.encode(tile)
+                    if mode == df.TWO_PLANES and tuple(breaks_of(bits)[:2]) == head:
+                        tiles.append(tile)
+                        break
+                else:
+                    raise RuntimeError(f"no two-plane tile with breaks {head} in rows 0 and 1")
+    return tiles
+
+
 def no_fit_cases(rng):
     tiles = []
     for _ in range(16):
@@ -331,6 +370,13 @@ def main():
     for name, (title, tiles) in sets.items():
         records = encode_records(tiles, distinct_addresses(rng, len(tiles)))
         write_file(args.out / f"{name}.hex", title, records)
+
+    # Drawn from a generator of its own, so the other files keep their contents
+    left = random.Random(SEED + 1)
+    tiles = left_break_cases(left)
+    records = encode_records(tiles, distinct_addresses(left, len(tiles)))
+    write_file(args.out / "encode_left_breaks.hex", "two-plane tiles with breaks in columns 1 to 3 of rows 0 and 1",
+               records)
 
     # decoder images
     images = decode_images(rng)

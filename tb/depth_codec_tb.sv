@@ -65,6 +65,7 @@ module depth_codec_tb;
   localparam logic [7:0] REG_STATUS = 8'h14;
   localparam logic [7:0] REG_COUNTER_SELECT = 8'h18;
   localparam logic [7:0] REG_COUNTER_VALUE = 8'h1C;
+  localparam logic [7:0] REG_CONFIG = 8'h20;
 
   localparam logic [31:0] COMMAND_FLUSH = 32'h1;
   localparam logic [31:0] COMMAND_INVALIDATE = 32'h2;
@@ -958,7 +959,8 @@ module depth_codec_tb;
 
   task automatic test_axil_reset();
     logic [31:0] value;
-    logic [7:0]  unlisted [5] = '{8'h20, 8'h24, 8'h40, 8'h80, 8'hFC};
+    logic [31:0] lanes;
+    logic [7:0]  unlisted [5] = '{8'h24, 8'h28, 8'h40, 8'h80, 8'hFC};
 
     power_on();
 
@@ -967,6 +969,10 @@ module depth_codec_tb;
     u_axil.write(REG_ID, 32'h1234_5678);
     u_axil.expect_read(REG_ID, 32'h0DC0_0100);
     u_axil.expect_read(REG_COMMAND, 32'h0);
+    read_register(REG_CONFIG, lanes);
+    if (lanes != 32'd8 && lanes != 32'd4) fail($sformatf("axil: CONFIG reads %h, not 4 or 8 encoder lanes", lanes));
+    u_axil.write(REG_CONFIG, ~lanes);
+    u_axil.expect_read(REG_CONFIG, lanes);
     u_axil.write(REG_COUNTER_SELECT, 32'hFFFF_FFFF);
     u_axil.expect_read(REG_COUNTER_SELECT, 32'h77, 32'h77);
     u_axil.write(REG_COUNTER_SELECT, 32'h0000_0035);
@@ -1319,10 +1325,13 @@ module depth_codec_tb;
   // Workload: 32 two-plane tiles in every slice, then one flush
 
   task automatic test_workload();
-    realtime started;
-    realtime finished;
-    real     per_tile;
-    int      updates_before;
+    realtime     started;
+    realtime     finished;
+    real         per_tile;
+    int          updates_before;
+    logic [31:0] lanes;
+    int          slowest;
+    int          slowest_cycles;
 
     for (int s = 0; s < 8; s++) credit_count[s] = 8;
     credit_delay_max = 3;
@@ -1330,6 +1339,19 @@ module depth_codec_tb;
     latency_max = 12;
     apply_plusargs();
     power_on();
+    read_register(REG_CONFIG, lanes);
+
+    // The build setting is visible here when the RTL read before the bench
+    // defined it, and must then match the register.
+`ifdef DEPTH_CODEC_ENCODER_LANES
+    if (lanes != `DEPTH_CODEC_ENCODER_LANES) begin
+      fail($sformatf("CONFIG gives %0d encoder lanes, the build sets %0d", lanes, `DEPTH_CODEC_ENCODER_LANES));
+    end
+`endif
+    if (lanes != 32'd8 && lanes != 32'd4) begin
+      fail($sformatf("CONFIG reads %h, not 4 or 8 encoder lanes", lanes));
+      finish_run();
+    end
 
     for (int l = 0; l < 32; l++) begin
       for (int s = 0; s < 8; s++) push((l + s) % 2, 1, tile_of(s, l), strict_two_plane_tile());
@@ -1343,6 +1365,7 @@ module depth_codec_tb;
       first_update_time[s] = 0.0;
       last_update_time[s] = 0.0;
     end
+    update_cycle.delete();
     u_axil.write(REG_COMMAND, COMMAND_FLUSH);
     started = u_axil.landed_time;
     wait_command_done("flush", 1);
@@ -1350,18 +1373,39 @@ module depth_codec_tb;
     // The rate is the spacing of tile completions in the sustained flush: each
     // slice's mode updates, first to last, over its 31 intervals. The slowest
     // slice counts. The power window also holds the command and drain latency.
+    // The budget is checked on the core cycles of the mode updates, because
+    // the bench's clock period is rounded to 1 ps.
     per_tile = 0.0;
+    slowest = 0;
+    slowest_cycles = 0;
     for (int s = 0; s < 8; s++) begin
-      real slice_per_tile;
+      real    slice_per_tile;
+      longint first;
+      longint last;
       slice_per_tile = (last_update_time[s] - first_update_time[s]) / period_ns / 31.0;
       if (slice_per_tile > per_tile) per_tile = slice_per_tile;
+      first = -1;
+      last = -1;
+      for (int l = 0; l < 32; l++) begin
+        if (!update_cycle.exists(tile_of(s, l))) continue;
+        if (first < 0 || update_cycle[tile_of(s, l)] < first) first = update_cycle[tile_of(s, l)];
+        if (update_cycle[tile_of(s, l)] > last) last = update_cycle[tile_of(s, l)];
+      end
+      if (last - first > slowest_cycles) begin
+        slowest = s;
+        slowest_cycles = int'(last - first);
+      end
     end
     $display("FIGURE encode_start_ns %0.3f", started);
     $display("FIGURE encode_end_ns %0.3f", finished);
     $display("FIGURE encode_cycles_per_tile %0.2f", per_tile);
-    $display("FIGURE encoder_lanes 8");
+    $display("FIGURE encoder_lanes %0d", lanes);
     $display("NOTE first write-back beat %0.1f cycles after the command; window %0.2f cycles a tile",
              (fabric_first_write_time - started) / period_ns, (finished - started) / period_ns / 32.0);
+    if (slowest_cycles > 31 * (64 / int'(lanes))) begin
+      fail($sformatf("rate: slice %0d took %0d cycles for 31 tiles, above 31 x 64 / %0d lanes = %0d",
+                     slowest, slowest_cycles, lanes, 31 * (64 / int'(lanes))));
+    end
     if (mode_updates - updates_before != 256) fail($sformatf("flush wrote back %0d tiles, expected 256", mode_updates - updates_before));
     check_quiet_fabric();
     scoreboard::settle_flushed(64'h7FFF_FFFF_FFFF_FFFF);
@@ -1466,7 +1510,8 @@ module depth_codec_tb;
   endfunction
 
   task automatic test_cases();
-    string  encode_files [4] = '{"encode_one_plane", "encode_two_planes", "encode_no_fit", "encode_wrap"};
+    string  encode_files [5] = '{"encode_one_plane", "encode_two_planes", "encode_no_fit", "encode_wrap",
+                                 "encode_left_breaks"};
     int     records;
     int     per_mode [8][4];
     coded_t coded;

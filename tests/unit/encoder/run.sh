@@ -1,19 +1,23 @@
 #!/bin/sh
-# Build and run the tile encoder unit testbench: run.sh [SEED]
+# Build and run the tile encoder unit testbench: [LANES=4] run.sh [SEED]
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/unit_encoder}
+lanes=${LANES:-8}
+if [ "$lanes" = 8 ]; then
+  build=${BUILD_DIR:-$root/build/unit_encoder}
+else
+  build=${BUILD_DIR:-$root/build/unit_encoder_lanes$lanes}
+fi
 seed=${1:-1}
 
 mkdir -p "$build"
-python3 "$here/make_vectors.py" --seed "$seed" --out "$build/vectors_$seed.hex"
+python3 "$here/make_vectors.py" --seed "$seed" --cases "$root/tests/cases" --out "$build/vectors_$seed.hex"
 
 verilator --binary --timing --assert -Wall -Wno-fatal --build-jobs 4 \
-  --top-module tb_tile_encoder --Mdir "$build/obj" -o tb_tile_encoder \
-  "$root/rtl/slice/enc_fit.sv" "$root/rtl/slice/enc_one_plane.sv" \
-  "$root/rtl/slice/enc_head.sv" "$root/rtl/slice/enc_planes.sv" \
+  --top-module tb_tile_encoder -GLANES="$lanes" --Mdir "$build/obj" -o tb_tile_encoder \
+  "$root"/rtl/slice/enc_*.sv \
   "$root/rtl/slice/tile_packer.sv" "$root/rtl/slice/tile_encoder.sv" \
   "$here/tb_tile_encoder.sv" > "$build/verilator.log"
 

@@ -1,8 +1,12 @@
 // Unit testbench of the tile encoder: results bit for bit, handshakes and rate
-module tb_tile_encoder;
+module tb_tile_encoder #(
+  parameter int LANES = 8
+);
 
-  localparam int WORDS     = 10;
-  localparam int MAX_TILES = 4096;
+  localparam int WORDS       = 10;
+  localparam int MAX_TILES   = 8192;
+  localparam int ROW_CYCLES  = 8 / LANES;
+  localparam int TILE_CYCLES = 8 * ROW_CYCLES;
 
   logic         clk;
   logic         rst_n;
@@ -14,7 +18,7 @@ module tb_tile_encoder;
   logic [1:0]   result_mode;
   logic [383:0] result_data;
 
-  tile_encoder #(.LANES(8)) dut (.*);
+  tile_encoder #(.LANES(LANES)) dut (.*);
 
   initial begin
     clk = 1'b0;
@@ -47,8 +51,12 @@ module tb_tile_encoder;
   endtask
 
   // One pass over all tiles. producer: 0 back to back, 1 random gaps.
-  // consumer: 0 always ready, 1 random stalls, 2 one cycle in eight,
-  // 3 at most one result in eight cycles.
+  // consumer: 0 always ready, 1 random stalls, 2 one cycle in a tile's
+  // cycles, 3 at most one result in a tile's cycles.
+  //
+  // With fewer than eight lanes a row takes ROW_CYCLES cycles, so row_ready
+  // is low for the ROW_CYCLES - 1 cycles after each accept. Those cycles are
+  // counted apart from the stalls that backed-up results cause.
   task automatic run_phase(input string name, input int producer, input int consumer,
                            input int gap_pct, input int stall_pct);
     int  send_tile;
@@ -57,6 +65,8 @@ module tb_tile_encoder;
     int  pending;
     int  cycle;
     int  stalls;
+    int  paced;
+    int  since_accept;
     int  first_accept;
     int  last_accept;
     int  phase;
@@ -74,10 +84,12 @@ module tb_tile_encoder;
     pending      = 0;
     cycle        = 0;
     stalls       = 0;
+    paced        = 0;
+    since_accept = ROW_CYCLES;
     first_accept = -1;
     last_accept  = -1;
-    phase        = $urandom_range(7);
-    since_take   = 8;
+    phase        = $urandom_range(TILE_CYCLES - 1);
+    since_take   = TILE_CYCLES;
     holding      = 1'b0;
     waiting      = 1'b0;
     held_mode    = '0;
@@ -91,7 +103,7 @@ module tb_tile_encoder;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    while (check_tile < tiles && cycle < 40 * tiles + 100) begin
+    while (check_tile < tiles && cycle < 5 * TILE_CYCLES * tiles + 100) begin
       @(negedge clk);
       cycle++;
 
@@ -106,15 +118,15 @@ module tb_tile_encoder;
       case (consumer)
         0:       result_ready = 1'b1;
         1:       result_ready = $urandom_range(99) >= stall_pct;
-        2:       result_ready = cycle % 8 == phase;
-        default: result_ready = since_take >= 8;
+        2:       result_ready = cycle % TILE_CYCLES == phase;
+        default: result_ready = since_take >= TILE_CYCLES;
       endcase
       #1;
 
       // handshake rules
-      if (row_ready !== !(send_row == 7 && pending == 2)) begin
-        fail($sformatf("%s: row_ready %b with row %0d and %0d results pending",
-                       name, row_ready, send_row, pending));
+      if (row_ready !== !(since_accept < ROW_CYCLES || (send_row == 7 && pending == 2))) begin
+        fail($sformatf("%s: row_ready %b with row %0d, %0d results pending, %0d cycles after an accept",
+                       name, row_ready, send_row, pending, since_accept));
       end
       if (waiting && (result_valid !== 1'b1 || result_mode !== held_mode
                       || result_data !== held_data)) begin
@@ -147,10 +159,16 @@ module tb_tile_encoder;
 
       // row bookkeeping
       if (row_valid && !row_ready) begin
-        stalls++;
+        if (since_accept < ROW_CYCLES) begin
+          paced++;
+        end else begin
+          stalls++;
+        end
       end
       holding = row_valid && !row_ready;
+      since_accept++;
       if (accept) begin
+        since_accept = 1;
         if (first_accept < 0) begin
           first_accept = cycle;
         end
@@ -174,12 +192,12 @@ module tb_tile_encoder;
       if (stalls != 0) begin
         fail($sformatf("%s: %0d stalled rows", name, stalls));
       end
-      if (last_accept - first_accept != 8 * tiles - 1) begin
-        fail($sformatf("%s: %0d rows in %0d cycles", name, 8 * tiles,
-                       last_accept - first_accept + 1));
+      if (last_accept - first_accept != ROW_CYCLES * (8 * tiles - 1)) begin
+        fail($sformatf("%s: %0d rows accepted over %0d cycles, expected %0d", name, 8 * tiles,
+                       last_accept - first_accept + 1, ROW_CYCLES * (8 * tiles - 1) + 1));
       end
     end
-    $display("%s: %0d tiles, %0d rows stalled, %0d cycles", name, check_tile, stalls, cycle);
+    $display("%s: %0d tiles, %0d rows stalled, %0d paced, %0d cycles", name, check_tile, stalls, paced, cycle);
   endtask
 
   initial begin
@@ -207,8 +225,9 @@ module tb_tile_encoder;
       $fatal(1, "bad tile count %0d in %s", tiles, path);
     end
 
+    $display("%0d lanes, %0d cycles a tile", LANES, TILE_CYCLES);
     run_phase("back to back", 0, 0, 0, 0);
-    run_phase("one result in eight cycles", 0, 2, 0, 0);
+    run_phase($sformatf("one result in %0d cycles", TILE_CYCLES), 0, 2, 0, 0);
     run_phase("slow consumer", 0, 3, 0, 0);
     run_phase("backpressure", 0, 1, 0, 85);
     run_phase("gaps and stalls", 1, 1, 40, 50);

@@ -1,6 +1,13 @@
 // Directed bring-up testbench of the codec slice, with a memory-fabric model
+
+`ifndef DEPTH_CODEC_ENCODER_LANES
+`define DEPTH_CODEC_ENCODER_LANES 8
+`endif
+
 module tb_codec_slice;
   import slice_tb_pkg::*;
+
+  localparam int LANES = `DEPTH_CODEC_ENCODER_LANES;
 
   localparam logic [2:0]  SLICE_ID   = 3'd5;
   localparam logic [31:8] DEPTH_BASE = 24'h010000;
@@ -410,6 +417,80 @@ module tb_codec_slice;
     if (core_rst_n && dut.rst_n && !$onehot0(dut.u_counters.events)) fail("two counter events in one cycle");
   end
 
+  // Tile-store reads of the write-back engine. The reader sends every
+  // victim's rows through the row queue once, 8 reads of each macro, and the
+  // sender reads a raw victim again, half a row a read, for its 16 beats. A
+  // read is tied to a victim by the way in its address: a queue read to the
+  // latest victim of that way, a sender read to the oldest, because a raw
+  // victim keeps its way until its second read is done. Each victim is
+  // checked at its mode write, which comes after all of its reads.
+  typedef struct {
+    int way;
+    int queue_west;
+    int queue_east;
+    int sender_west;
+    int sender_east;
+  } victim_t;
+
+  victim_t victims [$];
+  int      victims_checked;
+  int      raw_victims_checked;
+
+  always @(posedge clk) begin
+    logic west;
+    logic east;
+    int   way;
+    int   index;
+    west = dut.u_store.u_west.chip_enable && !dut.u_store.u_west.write_enable;
+    east = dut.u_store.u_east.chip_enable && !dut.u_store.u_east.write_enable;
+    if (!dut.rst_n || dut.bist_running) begin
+      victims.delete();
+    end else begin
+      if (dut.wb_clean) victims.push_back('{int'(dut.wb_tag_way), 0, 0, 0, 0});
+      if ((west || east) && (dut.wb_store_west || dut.wb_store_east)) begin
+        way = int'(dut.u_store.u_west.address[7:3]);
+        index = -1;
+        foreach (victims[i]) begin
+          if (victims[i].way == way && (index < 0 || dut.wb_queue_read)) index = i;
+        end
+        if (index < 0) begin
+          fail($sformatf("write-back read of way %0d, which is no victim", way));
+        end else if (dut.wb_queue_read) begin
+          victims[index].queue_west += int'(west);
+          victims[index].queue_east += int'(east);
+        end else begin
+          victims[index].sender_west += int'(west);
+          victims[index].sender_east += int'(east);
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    victim_t    victim;
+    logic [1:0] mode;
+    bit         raw;
+    if (core_rst_n && mf_link_up && mf_req_valid && mf_req_write && mf_req_strb != 16'hffff) begin
+      mode = mf_req_data[8 * $clog2(mf_req_strb) +: 2];
+      raw = mode != 2'b01 && mode != 2'b10;
+      if (victims.size() == 0) begin
+        fail("mode write with no victim read from the tile store");
+      end else begin
+        victim = victims.pop_front();
+        if (victim.queue_west != 8 || victim.queue_east != 8) begin
+          fail($sformatf("victim in way %0d read %0d times from the west and %0d from the east macro, not 8",
+                         victim.way, victim.queue_west, victim.queue_east));
+        end
+        if (victim.sender_west != (raw ? 8 : 0) || victim.sender_east != (raw ? 8 : 0)) begin
+          fail($sformatf("mode %b victim in way %0d read again %0d times from the west and %0d from the east macro",
+                         mode, victim.way, victim.sender_west, victim.sender_east));
+        end
+        victims_checked++;
+        raw_victims_checked += int'(raw);
+      end
+    end
+  end
+
   // Hit latency: rising edges from the one that accepts a read to the one
   // that takes its first row.
   int edges;
@@ -439,6 +520,8 @@ module tb_codec_slice;
     bist_enable    = 1'b0;
     bist_start     = 1'b0;
     @(negedge clk);
+    $display("%0d encoder lanes", dut.LANES);
+    if (dut.LANES != LANES) fail("slice built with another lane count than the testbench");
     reset_slice(8);
     if (xb_req_ready) fail("ready during the mode-cache sweep");
     wait_ready();
@@ -522,7 +605,8 @@ module tb_codec_slice;
     $display("flush of 32 two-plane tiles: %0d cycles, %0d data beats, %0d mode writes",
              cycles, data_writes - beats_before, mode_writes - modes_before);
     if (data_writes - beats_before != 96 || mode_writes - modes_before != 32) fail("flush beats wrong");
-    if (cycles > 300) fail("flush slower than 300 cycles");
+    // 64 / LANES cycles a tile, and 44 for the command and the last write-back
+    if (cycles > 32 * 64 / LANES + 44) fail($sformatf("flush slower than %0d cycles", 32 * 64 / LANES + 44));
     for (int i = 0; i < 32; i++) check_memory_tile(17'(16'h0400 + i), reference[16'h0400 + i]);
 
     // a second flush finds nothing dirty
@@ -611,6 +695,9 @@ module tb_codec_slice;
 
     $display("%0d read requests, %0d data writes, %0d mode writes to the fabric",
              read_requests, data_writes, mode_writes);
+    $display("tile-store reads checked for %0d victims, %0d of them raw", victims_checked, raw_victims_checked);
+    if (raw_victims_checked == 0 || victims_checked == raw_victims_checked) fail("victims of one kind only");
+    if (victims.size() != 0) fail($sformatf("%0d victims read without a mode write", victims.size()));
     if (errors == 0) $display("PASS");
     else             $display("FAIL: %0d errors", errors);
     $finish;
