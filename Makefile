@@ -58,6 +58,13 @@ function: $(addprefix function-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%: | build
 	$(call signoff_run,signoff/$*.toml,--only $(FUNCTION_CHECKS),build/signoff/$*.function,$(FUNCTION_JOBS_$*))
 
+# The slice's RTL with four encoder lanes: its design and bench in CI, with coverage and mutants when
+# LANES4_CHECKS asks for them. Its layout stays the eight-lane slice's.
+LANES4_CHECKS ?= design,bench
+.PHONY: function-lanes4
+function-lanes4: | build
+	$(call signoff_run,signoff/codec_slice_lanes4.toml,--only $(LANES4_CHECKS),build/signoff/codec_slice_lanes4.function,4)
+
 # The slice as far as CI takes it: placed, with its chains stitched, as DEF and netlist
 SLICE_CI_STAGE ?= 5_scan_stitch
 SLICE_PLACED_DEF := $(SLICE_BUILD)/$(SLICE_CI_STAGE).def
@@ -92,13 +99,15 @@ layout-check: $(SLICE_BUILD)/6_detail_place.odb
 	test -n "$(LAYOUT_CHECKS)"
 	for script in $(LAYOUT_CHECKS); do python3 $$script || exit 1; done
 
-# CI: lock, function, the slice placed and proved against its RTL, early sign-off of both levels, layout checks
+# CI: lock, function at both lane counts, the unit testbenches, the slice placed and proved against its RTL,
+# early sign-off of both levels, layout checks
 # The reference model's own tests
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q model/tests
 
-CI_STEPS := lock model-test function equiv-slice-placed early layout-check reset-check
+CI_STEPS := lock model-test function function-lanes4 unit-encoder unit-slice equiv-slice-placed early \
+	layout-check reset-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
