@@ -182,6 +182,69 @@ Second review
        only then flushes.
      - ``test=flush``
 
+Encoder lanes review
+--------------------
+
+The plan for four encoder lanes was read against the requirements and the
+rest of the specification before the four-lane encoder was written. Runs at
+four lanes use the define ``DEPTH_CODEC_ENCODER_LANES=4`` (``make bench
+BENCH_LANES=4``, ``make function-lanes4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With only fit bits held from the first half, rows 0 and 1 cannot be
+       checked against plane B, whose anchor and first differences lie in
+       the east half. Row 0 = 1000, 1000, 5015, 5012, 5009, 5006, 5003, 5000
+       (columns 0 and 1 on ``1000 + 10r``, the rest on ``5000 + 3(7 - c) +
+       7r``) finds no break and goes raw, where the model sends two planes.
+     - serious
+     - The west half's residuals are held, and the break search of rows 0
+       and 1 runs in the row's second cycle with its own checkers. The
+       four-lane encoder's output equals the eight-lane encoder's for every
+       tile, with no third cycle for those rows.
+     - ``encode_left_breaks`` (that tile and every break pair of 2 or 3 in
+       row 0 and 1 to 3 in row 1) and every ``encode_*`` case in
+       ``test=cases`` and ``unit-encoder`` at four lanes; run t01 counts the
+       search's logic
+   * - L2
+     - The SRAM model gives read data for one cycle only, so a victim row
+       read once cannot feed its east half a cycle later, and a second read
+       would cost 16 store cycles a victim.
+     - minor
+     - Each victim row is read once and held whole in the encoder's input
+       register for both cycles. A write with a dirty eviction takes 16
+       cycles of store and encoder, and a read miss stays bound by the store.
+     - ``unit-slice`` at both lane counts (8 reads of each macro a victim, 8
+       more for a raw one); ``test=evict`` and ``test=flush`` at four lanes;
+       the steady-traffic table of the specification
+   * - L3
+     - The bench cannot read the lane count from an RTL parameter on a
+       synthesized or routed netlist, which sign-off also simulates.
+     - minor
+     - The read-only ``CONFIG`` register gives the lane count. The bench
+       prints ``encoder_lanes`` from it and holds the flush to 64 / lanes
+       cycles a tile.
+     - ``test=workload`` at both lane counts on the RTL (``function``,
+       ``function-lanes4``) and on the four-lane trial netlist;
+       ``bench-rate-bad``
+   * - L4
+     - Both lane counts lie above 26,000 cells, so "nearer" means "fewer",
+       and a four-lane slice only a little smaller would be adopted at half
+       the rate and the cost of two new layouts.
+     - minor
+     - A difference under 5% of the slice's cells keeps eight lanes. The row
+       recurrence's placed slack is read and reported.
+     - run t01: both counts synthesized with the same settings, the
+       four-lane slice placed, with its worst and recurrence paths
+
 Protocol models
 ---------------
 

@@ -144,6 +144,7 @@ offset  name                type  fields
                                   [9] core in reset
 0x18    ``COUNTER_SELECT``  RW    [2:0] slice, [6:4] counter
 0x1C    ``COUNTER_VALUE``   RO    selected counter, 32 bits, wraps
+0x20    ``CONFIG``          RO    [3:0] encoder lanes of every slice, 8 or 4
 ======  ==================  ====  ==========================================
 
 ``CONTROL``, ``DEPTH_BASE`` and ``MODE_BASE`` are reset by the core reset,
@@ -151,7 +152,9 @@ not by ``axil_rst_n``, and a core reset must last at least two core cycles.
 While the core is in reset, writes to them have no effect.
 ``COUNTER_SELECT`` is reset by ``axil_rst_n``. With ``CONTROL[0]`` low the
 depth-test ports close at the next transfer boundary. ``STATUS`` and
-``COUNTER_VALUE`` show the slices' state two core cycles late. The write
+``COUNTER_VALUE`` show the slices' state two core cycles late. ``CONFIG`` is
+a constant of the build, so software and testbenches read the lane count
+from the built unit, where no RTL parameter is left to inspect. The write
 address is taken before the write data, and no ready depends on a valid.
 
 ======  =====================================

@@ -180,6 +180,44 @@ row 0 of its last pixel.
 After row 7, the victim is sent in the first form that fits, in the order one
 plane, two planes, raw.
 
+Encoder lanes
+~~~~~~~~~~~~~
+
+The encoder is built with eight lanes or four, one setting for every slice
+that ``CONFIG`` reports (interface document, AXI4-Lite registers). With eight
+lanes it takes a row a cycle, as above. With four it takes half a row a
+cycle, the west half (columns 0 to 3, the west macro's bits) and then the east
+half, so each of its stages spends two cycles on a row and a tile takes 16
+cycles. Both give the same output for every tile, so the reference model and
+its cases serve both.
+
+In the first cycle of a four-lane row the west columns are checked against
+both planes and predicted. Their fits and codes are held, and their
+predictions are written straight into the last row's plane values, whose old
+contents move on to the row before. The second cycle checks the east columns,
+chooses the break from all eight, writes the east values and, where a plane
+owns a west pixel, puts the pixel over its prediction. The next row's first
+cycle reads these values at once, so the row recurrence still closes in one
+cycle and no bubble is added.
+
+Rows 0 and 1 need the east half in two ways: plane B is anchored at
+``z[0][7]`` with its first differences in the east half, and in row 0 plane
+A's prediction of columns 4 and 5 needs west pixels. Their break search
+therefore runs in the row's second cycle, once the east half's residuals are
+in, with the west half's residuals held by the one-plane lanes and its own
+checkers for the west columns against plane B. Example: a tile whose columns
+0 and 1 follow ``1000 + 10r`` and whose other columns follow ``5000 + 3(7 - c)
++ 7r`` has row 0 = 1000, 1000, 5015, 5012, 5009, 5006, 5003, 5000. Its break
+of 2 in row 0 is valid only because columns 2 and 3 are checked against plane
+B, which needs 5009 and 5006 from the east half. A search in the first cycle
+would find no break, and the tile would go raw instead of as two planes.
+
+The encoder keeps the whole row in its input register for both cycles, so
+every victim row is read from the tile store once and no other register holds
+its east half. The row queue fills while the encoder works, and the
+write-back engine then reads a row every other cycle: a victim still costs 8
+store accesses, spread over 16 cycles.
+
 Example: the tile ``z[r][c] = 1000 + 3c + 5r`` fits one plane with every
 residual zero, and is sent as 256 bits with ``a_A`` = 1000, ``dx_A`` = 3 and
 ``dy_A`` = 5.
@@ -207,7 +245,8 @@ unit                 job
 crossbar interface   registers request beats at the north pins, returns rows
 tag array            32 tags, fully associative, with valid, dirty and busy
 tile store           32 tiles of 8 rows on two 256x128 SRAMs, one row an address
-encoder and packer   both compressed forms of a victim, one row a cycle
+encoder and packer   both compressed forms of a victim, a row in one or two
+                     cycles
 memory port          credits, request buffer, in-order responses, link-up
 decoder              rebuilds one row a cycle from a fill
 mode cache           direct mapped, 256 words on one 256x64 SRAM
@@ -254,15 +293,34 @@ Rate
 ~~~~
 
 The tile store allows one row access a cycle for both macros together. A flush
-of a full dirty cache codes a tile every 8 cycles with 8 lanes, or 32 tiles in
-256 cycles. That flush on all eight slices at once is the sustained workload
-behind the rate and power targets: ``encode_cycles_per_tile`` times
-``encoder_lanes`` must not exceed 64. In steady depth-test traffic the tile store
-alone would allow 16 store cycles a tile for a write that evicts a dirty
-victim and 24 for a read miss that is later written back. Because the slice
-serves one transfer at a time, a write that evicts a dirty two-plane victim
-takes about 25 cycles, a write hit 9 and a read hit 10, so steady traffic is
-bounded by the slice and the two ports, not by the encoder.
+of a full dirty cache codes a tile every 8 cycles with 8 lanes (32 tiles in
+256 cycles) and every 16 cycles with 4 lanes (512 cycles). That flush on all
+eight slices at once is the sustained workload behind the rate and power
+targets: ``encode_cycles_per_tile`` times ``encoder_lanes`` must not exceed 64.
+The testbench reads ``encoder_lanes`` from ``CONFIG`` and fails the workload
+when the flush takes more than 64 / ``encoder_lanes`` cycles a tile. With four
+lanes the workload's power window is twice as long, at about half the
+encoder's switching power.
+
+In steady depth-test traffic the tile store alone would allow 16 store cycles
+a tile for a write that evicts a dirty victim and 24 for a read miss that is
+later written back. The slice serves one transfer at a time, so each transfer
+takes the cycles below. The slice's unit testbench measured the transfers,
+each in a run of 32 (16 evicting writes) with the next always waiting, and
+the workload run measured the flush as the spacing of its mode updates. Hits
+do not change with the lanes, because the decoder keeps a row a cycle. A
+write that evicts a dirty two-plane victim waits for the victim's last row,
+so four lanes add about 9 cycles to it. A read miss stays bound by the store
+and the memory latency.
+
+==============================================  ==========  ==========
+cycles a transfer                               8 lanes     4 lanes
+==============================================  ==========  ==========
+read hit                                        10.1        10.1
+write hit                                       9.0         9.0
+write evicting a dirty two-plane victim         25.1        34.1
+flush of a full dirty cache, a tile             8.0         16.0
+==============================================  ==========  ==========
 
 Hit latency
 ~~~~~~~~~~~
@@ -396,9 +454,28 @@ on the site and row grid this is a core of 124.416 by 186.840 um and a die of
 126.576 by 189.000 um, whose height also keeps a mirrored copy's M4 pins on
 the top's tracks. The routed slice fills 53.4% of its core.
 
-Four encoder lanes were not built. The encoder's row pipeline, plane state
-and result buffers would all remain, and an estimate of the half-row version
-saved only about 12% of its cells, for twice the cycles a tile.
+The lane count is the slice's sizing parameter, and it was set by a trial
+synthesis of both counts with the same script and settings at the slow
+corner (run t01). Four lanes give 44,428 cells, 10,186 flops and 10,204 um2
+of cells, against 49,840 cells, 10,148 flops and 10,734 um2 with eight. The
+encoder falls from 25,091 cells to 20,718, and the rest of the slice moves by
+about 1,000 cells as synthesis spends its spare time differently. Both counts
+lie above the planned 26,000 cells, so the nearer is the smaller. A
+difference under 5% of the slice's cells (about 2,500) would have kept eight
+lanes and their rate, because the tree, repair and the flow's settings move
+that much. Four lanes save 5,412 cells (10.9%), every testbench run passes at
+16 cycles a tile (64 / 4), and the four-lane slice placed on its own outline
+has +23.8 ps at the slow corner, 2.5% of the period, with +89.2 ps on its
+row recurrence. Four lanes are therefore the slice's lane count. The
+released layout keeps eight lanes until a four-lane layout is signed off.
+
+With four lanes the standard cells take 7,506 um2 as scanned, so the core is
+(3,511 + 1.12 x 7,506) / 0.54 = 22,071 um2. On the site and row grid this is
+a core of 121.392 by 182.520 um and a die of 123.552 by 184.680 um
+(22,818 um2, 4.6% less), whose height keeps the mirrored copy's M4 pins on
+the top's tracks without added rows. The macros take 15.8% of the core, up
+from 15.1%, and the north edge still holds the 559 crossbar pins on its
+tracks with room to spare.
 
 =================  ===========================================================
 slice side         contents
@@ -413,8 +490,10 @@ east interior      the other 256x128 macro, pins facing the centre, with the
 
 The data flow runs from north to south through the middle: requests enter at
 the north edge, the tile store sits on both sides, and the encoder, decoder
-and memory port lie between the macros towards the south edge. Lanes 0 to 3
-use the west macro (bits [127:0] of a row) and lanes 4 to 7 the east one.
+and memory port lie between the macros towards the south edge. Columns 0 to
+3 of a row are the west macro's bits [127:0] and columns 4 to 7 the east
+one's. Eight lanes take both halves at once, and four lanes take the west
+half and then the east half.
 
 Slices route signals on M1 to M6 and carry their supply straps up to M7,
 which are their supply pins. The M7 straps are 0.544 um wide, the widest
@@ -434,7 +513,11 @@ mouth. A column of the same width east of the last slices brings the
 depth-test ports' wires into the strip. With margins of 1.08 um and 4.32 um
 of room for the edge pins, the die is
 2 x 1.08 + 4 x (126.576 + 11) + 11 = 563.5 um wide and
-2 x (1.08 + 4.32 + 189.0) + 55.08 = 444.4 um tall.
+2 x (1.08 + 4.32 + 189.0) + 55.08 = 443.9 um tall.
+The floorplan rounds this to 563.544 by 444.420 um (250,450 um2). With the
+four-lane slice of 123.552 by 184.680 um the same rule gives a die of
+551.448 by 435.780 um (240,310 um2), with the channels, the strip, the pin
+sides and the clock and power plans unchanged.
 
 The strip is sized for its wires rather than its cells. Each depth port's
 broadcast and return bus carry 2 x (256 + control) wires across the whole
