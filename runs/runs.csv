@@ -32,5 +32,5 @@ so5,codec_slice,routed slice of r21,sign-off,8.4,0.0,9.9,0,0,8813,whole run SIGN
 so6,depth_codec,routed top of r23,sign-off (stopped),,,,,,7006,sdc failed on the scan ports' outside delay of exactly 0; slack 96 of 96; stopped before DRC ended; nothing recorded
 so7,depth_codec,routed top of r23,sign-off,23.4,0.0,12.0,0,0,7006,whole run SIGNOFF PASS (29 passed) and recorded; scan ports at 1 ps; drop 0.68 % VDD and 0.71 % VSS; DRC pass on 513 windows; 399.8 mW
 rel1,both levels,release commit 6ea3f57 in a clean checkout with an empty build,sign-off and own checks,23.4,0.0,12.0,0,0,7006,make signoff exit 0 in 104 minutes; both SIGNOFF PASS; layouts and netlists byte for byte equal to so5 and so7; every main figure equal
-t01a,codec_slice,eight-lane slice RTL of 9cfb7e4 (netlist equal to the release's),6_detail_place,19.0,0.0,2.5,,,12006,lane trial at 8 lanes: 49840 cells; the stage figures of r21
-t01b,codec_slice,four-lane slice RTL of 9cfb7e4,6_detail_place,23.8,0.0,2.1,,,11498,lane trial at 4 lanes: 44428 cells; die 123.552 x 184.680 um; row recurrence +89.2 ps; floorplan check pass
+t01a,codec_slice,eight-lane slice RTL of c9df738 (netlist equal to the release's),6_detail_place,19.0,0.0,2.5,,,12006,lane trial at 8 lanes: 49840 cells; the stage figures of r21
+t01b,codec_slice,four-lane slice RTL of c9df738,6_detail_place,23.8,0.0,2.1,,,11498,lane trial at 4 lanes: 44428 cells; die 123.552 x 184.680 um; row recurrence +89.2 ps; floorplan check pass

@@ -197,23 +197,6 @@ places on M3 and 1,290 on M5.
 The picture shows the four-lane slice after detailed placement. The
 eight-lane trial's picture, drawn the same way, is kept beside it.
 
-Run times
----------
-
-=====================================================  ========================
-run (8 threads, one at a time)                         time
-=====================================================  ========================
-synthesis of one netlist                               7 to 9 s
-trial synthesis, flat and grouped, 8 / 4 lanes         16 to 19 / 22 to 24 s
-equivalence to the frozen RTL                          20 to 22 s
-its bad case                                           183 to 222 s
-equivalence of each trial to its own RTL               17 to 21 s
-placement to stage 6 with reports and picture, 8 / 4   54 to 57 / 53 to 58 s
-=====================================================  ========================
-
-A second placement of the four-lane slice from scratch gave the same DEF
-and the same reports.
-
 Function at four lanes
 ----------------------
 
@@ -233,7 +216,7 @@ LANES4_CHECKS=design,bench,coverage,mutants``, out folder
     figures: ... bench_encode_cycles_per_tile=15.99 bench_encoder_lanes=4 bench_hit_latency_cycles=8
 
 =================================  ===============  ===============
-function figure                    8 lanes (so5)    4 lanes
+function figure                    8 lanes (CI)     4 lanes
 =================================  ===============  ===============
 bench runs passed                  12 of 12         12 of 12
 cycles a tile in the flush         8.00             15.99
@@ -241,7 +224,9 @@ lines, branches covered            100%, 99.8%      100%, 99.8%
 mutants caught, all and control    93.3%, 100%      96.7%, 100%
 =================================  ===============  ===============
 
-The printed 15.99 is the flush time over the bench's clock of 943 ps; in
+The eight-lane column comes from the function step of ``make ci`` in a clean
+clone of ``c9df738``, on the new RTL and bench; it equals so5's. The printed
+15.99 is the flush time over the bench's clock of 943 ps; in
 core cycles the slowest slice takes exactly 496 cycles over its 31
 intervals, the most the check allows. The one survivor is the controller's
 invalidate term of ``start_ok``, which also survives at eight lanes and
@@ -287,6 +272,32 @@ the specification's Floorplan section. Until that layout is signed off the
 build stays at eight lanes, the define's default, and the released layout
 stands.
 
+Reproduction
+------------
+
+A clean clone of commit ``c9df738`` with an empty build folder rebuilt both
+trials (``make trial-synth trial-place LANES=8``, then ``LANES=4``, and
+``make trial-figures``). Both netlists and both placed DEFs were equal byte
+for byte to those reported here, and so was the placement picture. ``make
+ci`` in the same clone, with an empty HOME, passed 10 of 10 steps in 1,118 s.
+
+Run times
+---------
+
+=====================================================  ========================
+run (8 threads, one at a time)                         time
+=====================================================  ========================
+synthesis of one netlist                               7 to 9 s
+trial synthesis, flat and grouped, 8 / 4 lanes         16 to 19 / 22 to 24 s
+equivalence to the frozen RTL                          20 to 22 s
+its bad case                                           183 to 222 s
+equivalence of each trial to its own RTL               17 to 21 s
+placement to stage 6 with reports and picture, 8 / 4   54 to 57 / 53 to 58 s
+=====================================================  ========================
+
+A second placement of the four-lane slice from scratch gave the same DEF
+and the same reports.
+
 What was not checked
 --------------------
 
@@ -304,4 +315,3 @@ What was not checked
 * The counts by module rest on the grouped run. Its cells equal the flat
   run's by type and count, but which module a cell belongs to is
   synthesis's assignment.
-
