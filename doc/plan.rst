@@ -157,7 +157,8 @@ A decoder that finds a break outside its range uses it as written, clamped to
 Encoding and the break search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The encoder takes one row a cycle and builds both compressed forms at once.
+The encoder takes the victim a row at a time and builds both compressed forms
+at once.
 The one-plane form uses the tile's own rows as its history. The two-plane form
 keeps ``v_A`` and ``v_B`` of the last two rows.
 
@@ -179,6 +180,10 @@ row 0 of its last pixel.
 
 After row 7, the victim is sent in the first form that fits, in the order one
 plane, two planes, raw.
+
+Example: the tile ``z[r][c] = 1000 + 3c + 5r`` fits one plane with every
+residual zero, and is sent as 256 bits with ``a_A`` = 1000, ``dx_A`` = 3 and
+``dy_A`` = 5.
 
 Encoder lanes
 ~~~~~~~~~~~~~
@@ -217,10 +222,6 @@ every victim row is read from the tile store once and no other register holds
 its east half. The row queue fills while the encoder works, and the
 write-back engine then reads a row every other cycle: a victim still costs 8
 store accesses, spread over 16 cycles.
-
-Example: the tile ``z[r][c] = 1000 + 3c + 5r`` fits one plane with every
-residual zero, and is sent as 256 bits with ``a_A`` = 1000, ``dx_A`` = 3 and
-``dy_A`` = 5.
 
 Decoding
 ~~~~~~~~
