@@ -32,9 +32,10 @@ uncertainty_ns = [0.008, 0.028]
 name = "*"
 uncertainty_ns = [0.008, 0.028]
 
-# Outline at RTL freeze: 54% utilization of the frozen slice's cells, taps
-# and macros (12,390 um2) gives a 1:1.5 core of 22,950 um2 and a die of about
-# 23,620 um2; the bound allows 1.5% for the row and site grid.
+# Outline with four encoder lanes: 54% utilization of the four-lane slice's
+# scanned cells with tree and repair (8,407 um2) and its macros (3,511 um2)
+# gives a 1:1.5 core of 22,070 um2 and a die of about 22,820 um2 on the row
+# and site grid; the bound allows 1.5% for that grid.
 [[goal]]
 figure = "die_area_um2"
-max = 24000
+max = 23200

@@ -86,8 +86,9 @@ figure = "encode_rate"
 value = "bench_encode_cycles_per_tile * bench_encoder_lanes"
 max = 64
 
-# Outline at RTL freeze: eight slice outlines in two rows of four, 11 um
-# channels, the 55 um crossbar strip and the edge rows.
+# Outline with four encoder lanes: eight slice outlines in two rows of four,
+# 11 um channels, the 55 um crossbar strip and the edge rows give about
+# 240,310 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 251000
+max = 241500
