@@ -58,12 +58,12 @@ function: $(addprefix function-,$(LEVELS))
 $(addprefix function-,$(LEVELS)): function-%: | build
 	$(call signoff_run,signoff/$*.toml,--only $(FUNCTION_CHECKS),build/signoff/$*.function,$(FUNCTION_JOBS_$*))
 
-# The slice's RTL with four encoder lanes: its design and bench in CI, with coverage and mutants when
-# LANES4_CHECKS asks for them. Its layout stays the eight-lane slice's.
-LANES4_CHECKS ?= design,bench
-.PHONY: function-lanes4
-function-lanes4: | build
-	$(call signoff_run,signoff/codec_slice_lanes4.toml,--only $(LANES4_CHECKS),build/signoff/codec_slice_lanes4.function,4)
+# The slice's RTL with eight encoder lanes, a build option kept under test: its design and bench in CI,
+# with coverage and mutants when LANES8_CHECKS asks for them. The layout is the four-lane slice's.
+LANES8_CHECKS ?= design,bench
+.PHONY: function-lanes8
+function-lanes8: | build
+	$(call signoff_run,signoff/codec_slice_lanes8.toml,--only $(LANES8_CHECKS),build/signoff/codec_slice_lanes8.function,4)
 
 # The slice as far as CI takes it: placed, with its chains stitched, as DEF and netlist
 SLICE_CI_STAGE ?= 5_scan_stitch
@@ -106,7 +106,7 @@ layout-check: $(SLICE_BUILD)/6_detail_place.odb
 model-test:
 	python3 -m pytest -q model/tests
 
-CI_STEPS := lock model-test function function-lanes4 unit-encoder unit-slice equiv-slice-placed early \
+CI_STEPS := lock model-test function function-lanes8 unit-encoder unit-slice equiv-slice-placed early \
 	layout-check reset-check
 
 ci:

@@ -1,8 +1,8 @@
 # Top-level testbench: `make bench` builds it with Verilator and runs every run
 
-# BENCH_LANES=4 builds the slices with four encoder lanes in a folder of its own
-BENCH_LANES ?= 8
-ifeq ($(BENCH_LANES),8)
+# BENCH_LANES=8 builds the slices with eight encoder lanes in a folder of its own
+BENCH_LANES ?= 4
+ifeq ($(BENCH_LANES),4)
 BENCH_BUILD ?= build/bench
 BENCH_DEFINES :=
 else
@@ -68,7 +68,7 @@ bench-rate-bad: $(BENCH_BIN)
 
 # Unit testbenches of the encoder and the slice at both lane counts. Each run
 # passes only on its own PASS line; its output is kept beside its build.
-UNIT_LANES ?= 8 4
+UNIT_LANES ?= 4 8
 UNIT_ENCODER_SEEDS ?= 1 2
 
 .PHONY: unit-encoder unit-slice
@@ -76,7 +76,7 @@ UNIT_ENCODER_SEEDS ?= 1 2
 unit-encoder:
 	@failed=0; \
 	for lanes in $(UNIT_LANES); do \
-		dir=build/unit_encoder; [ $$lanes = 8 ] || dir=build/unit_encoder_lanes$$lanes; mkdir -p $$dir; \
+		dir=build/unit_encoder; [ $$lanes = 4 ] || dir=build/unit_encoder_lanes$$lanes; mkdir -p $$dir; \
 		for seed in $(UNIT_ENCODER_SEEDS); do \
 			start=$$(date +%s); \
 			if LANES=$$lanes tests/unit/encoder/run.sh $$seed > $$dir/unit_$$seed.log 2>&1; then result=pass; \
@@ -91,7 +91,7 @@ unit-encoder:
 unit-slice:
 	@failed=0; \
 	for lanes in $(UNIT_LANES); do \
-		dir=build/unit_slice; [ $$lanes = 8 ] || dir=build/unit_slice_lanes$$lanes; mkdir -p $$dir; \
+		dir=build/unit_slice; [ $$lanes = 4 ] || dir=build/unit_slice_lanes$$lanes; mkdir -p $$dir; \
 		start=$$(date +%s); \
 		if LANES=$$lanes tests/unit/slice/run.sh > $$dir/unit.log 2>&1; then result=pass; else result=FAIL; failed=1; fi; \
 		printf '%s  %4d s  slice, %d lanes: %s\n' $$result $$(( $$(date +%s) - start )) $$lanes \

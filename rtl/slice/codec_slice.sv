@@ -3,7 +3,7 @@
 // way to memory and decompresses fills on their way back.
 
 `ifndef DEPTH_CODEC_ENCODER_LANES
-`define DEPTH_CODEC_ENCODER_LANES 8
+`define DEPTH_CODEC_ENCODER_LANES 4
 `endif
 
 module codec_slice #(

@@ -4,7 +4,7 @@
 // Encoder lanes of every slice, 8 or 4. The hardened slice is instantiated
 // without parameters, so both levels take this one build setting.
 `ifndef DEPTH_CODEC_ENCODER_LANES
-`define DEPTH_CODEC_ENCODER_LANES 8
+`define DEPTH_CODEC_ENCODER_LANES 4
 `endif
 
 module depth_codec #(

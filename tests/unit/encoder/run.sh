@@ -1,11 +1,11 @@
 #!/bin/sh
-# Build and run the tile encoder unit testbench: [LANES=4] run.sh [SEED]
+# Build and run the tile encoder unit testbench: [LANES=8] run.sh [SEED]
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-lanes=${LANES:-8}
-if [ "$lanes" = 8 ]; then
+lanes=${LANES:-4}
+if [ "$lanes" = 4 ]; then
   build=${BUILD_DIR:-$root/build/unit_encoder}
 else
   build=${BUILD_DIR:-$root/build/unit_encoder_lanes$lanes}

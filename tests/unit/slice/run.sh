@@ -1,10 +1,10 @@
 #!/bin/sh
 # Builds and runs the slice's unit testbench in Verilator; exits 1 unless it passes.
-# LANES=4 builds the slice with four encoder lanes.
+# LANES=8 builds the slice with eight encoder lanes.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-lanes=${LANES:-8}
-if [ "$lanes" = 8 ]; then
+lanes=${LANES:-4}
+if [ "$lanes" = 4 ]; then
   build=${BUILD_DIR:-$root/build/unit_slice/sim}
 else
   build=${BUILD_DIR:-$root/build/unit_slice_lanes$lanes/sim}

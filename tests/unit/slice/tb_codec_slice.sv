@@ -1,7 +1,7 @@
 // Directed bring-up testbench of the codec slice, with a memory-fabric model
 
 `ifndef DEPTH_CODEC_ENCODER_LANES
-`define DEPTH_CODEC_ENCODER_LANES 8
+`define DEPTH_CODEC_ENCODER_LANES 4
 `endif
 
 module tb_codec_slice;

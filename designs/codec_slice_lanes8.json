@@ -1,5 +1,5 @@
 {
-  "defines": {"DEPTH_CODEC_ENCODER_LANES": "4"},
+  "defines": {"DEPTH_CODEC_ENCODER_LANES": "8"},
   "top": "codec_slice",
   "files": [
     "rtl/common/clock_gate.sv",

@@ -1,11 +1,12 @@
-# The slice's RTL built with four encoder lanes, for its function checks alone: design, bench,
-# coverage and mutants. Its layout is the eight-lane slice's until the lane count changes.
+# The slice's RTL built with eight encoder lanes, for its function checks alone: design, bench,
+# coverage and mutants. Eight lanes remain a build option, and the layout is the four-lane slice's.
 include = "signoff/codec_slice.limits.toml"
-name = "codec_slice_lanes4"
-design = "designs/codec_slice_lanes4.json"
+name = "codec_slice_lanes8"
+design = "designs/codec_slice_lanes8.json"
 
+# The eight-lane trial netlist, read only by a gate-level run ('make trial-synth LANES=8' builds it)
 [files]
-synth = "build/trial_lanes4/synth/codec_slice.v"
+synth = "build/trial_lanes8/synth/codec_slice.v"
 
 # SRAMs
 [[macro]]
