@@ -143,8 +143,8 @@ signoff:
 own-checks: reset-check scan-check-top bist-check-top flat-timing unit-ir
 	python3 scripts/check_cells.py
 	python3 scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/9_detail_route.def --settings flow/codec_slice.tcl
-	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/9_detail_route.def --settings flow/depth_codec.tcl \
+	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/10_eco.def --settings flow/codec_slice.tcl
+	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/10_eco.def --settings flow/depth_codec.tcl \
 		--lef $(SLICE_BUILD)/codec_slice.lef
 
 # Static drop of the unit: both levels' worst drop per rail, added and scaled to 1.25 times the workload power
@@ -165,14 +165,14 @@ HANDOFF := build/handoff
 MODES := func shift capture bist
 HANDOFF_SDCS := $(foreach level,codec_slice depth_codec,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
 
-$(TOP_BUILD)/depth_codec.lef: flow/abstract.tcl $(TOP_BUILD)/9_detail_route.odb
-	$(top_env) STAGE=9_detail_route $(PNR) -exit $< > $(TOP_BUILD)/abstract.log 2>&1 \
+$(TOP_BUILD)/depth_codec.lef: flow/abstract.tcl $(TOP_BUILD)/10_eco.odb
+	$(top_env) STAGE=10_eco $(PNR) -exit $< > $(TOP_BUILD)/abstract.log 2>&1 \
 		|| { tail -30 $(TOP_BUILD)/abstract.log; exit 1; }
 
-$(HANDOFF)/sdc/codec_slice_%.sdc: constraints/codec_slice/%.sdc flow/handoff_sdc.tcl $(SLICE_BUILD)/9_detail_route.odb
+$(HANDOFF)/sdc/codec_slice_%.sdc: constraints/codec_slice/%.sdc flow/handoff_sdc.tcl $(SLICE_BUILD)/10_eco.odb
 	mkdir -p $(dir $@)
 	$(slice_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-$(HANDOFF)/sdc/depth_codec_%.sdc: constraints/depth_codec/%.sdc flow/handoff_sdc.tcl $(TOP_BUILD)/9_detail_route.odb
+$(HANDOFF)/sdc/depth_codec_%.sdc: constraints/depth_codec/%.sdc flow/handoff_sdc.tcl $(TOP_BUILD)/10_eco.odb
 	mkdir -p $(dir $@)
 	$(top_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
@@ -202,11 +202,11 @@ views: slice-abstract
 PATHS := build/checks/paths
 PATH_REPORTS := $(foreach level,codec_slice depth_codec,$(PATHS)/$(level)_func_slow.rpt $(PATHS)/$(level)_shift_fast.rpt)
 path_env = MODE_SDC=constraints/$(1)/$(2).sdc VIEW_CORNER=$(3) PATH_DELAY=$(4) OUT=$(5)
-$(PATHS)/codec_slice_%.rpt: flow/path_report.tcl $(SLICE_BUILD)/9_detail_route.odb
+$(PATHS)/codec_slice_%.rpt: flow/path_report.tcl $(SLICE_BUILD)/10_eco.odb
 	mkdir -p $(PATHS)
 	$(slice_env) $(call path_env,codec_slice,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(findstring slow,$*),max,min),$@) \
 		$(PNR) -exit $< > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-$(PATHS)/depth_codec_%.rpt: flow/path_report.tcl $(TOP_BUILD)/9_detail_route.odb
+$(PATHS)/depth_codec_%.rpt: flow/path_report.tcl $(TOP_BUILD)/10_eco.odb
 	mkdir -p $(PATHS)
 	$(top_env) $(call path_env,depth_codec,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(if $(findstring slow,$*),max,min),$@) \
 		$(PNR) -exit $< > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
@@ -221,10 +221,10 @@ DOC_TOP_RUN ?= r23 (signed off in so7)
 DOC_SLICE_RUN ?= r21 (signed off in so5)
 .PHONY: doc-tables
 doc-tables:
-	python3 scripts/pin_map.py --run "$(DOC_TOP_RUN)" -o doc/generated/pin_map.rst $(TOP_BUILD)/9_detail_route.def
+	python3 scripts/pin_map.py --run "$(DOC_TOP_RUN)" -o doc/generated/pin_map.rst $(TOP_BUILD)/10_eco.def
 	python3 scripts/pin_map.py --slice --run "$(DOC_SLICE_RUN)" -o doc/generated/slice_pins.rst \
 		views/codec_slice/codec_slice.lef
-	python3 scripts/chain_report.py --top $(TOP_BUILD)/9_detail_route.def --slice $(SLICE_BUILD)/9_detail_route.def \
+	python3 scripts/chain_report.py --top $(TOP_BUILD)/10_eco.def --slice $(SLICE_BUILD)/10_eco.def \
 		--out doc/generated/scan_chains.rst --against build/checks/scan-check.log --against build/checks/scan-check-top.log
 
 # Placed trial of the slice at a lane count (LANES, from tools/tools.mk): its own stages to detailed
@@ -237,5 +237,5 @@ trial-place: $(TRIAL_NETLIST)
 		slice-check slice-picture
 
 # Power bumps of the top, as feed points for the sign-off's drop analysis
-signoff/depth_codec_bumps.toml: $(TOP_BUILD)/9_detail_route.def scripts/bump_sources.py
+signoff/depth_codec_bumps.toml: $(TOP_BUILD)/10_eco.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< > $@

@@ -116,7 +116,7 @@ set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set leaf_macros {}
 set block_master codec_slice
-set block_summary $slice_build/reports/9_detail_route.summary
+set block_summary $slice_build/reports/10_eco.summary
 set unit_clocks {core_clk axil_clk}
 set hold_margin 10
 

@@ -2,7 +2,7 @@
 # pin written out, so that the hand-off SDC needs none of the project's scripts
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/9_detail_route.odb
+read_db $build/10_eco.odb
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

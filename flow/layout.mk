@@ -9,7 +9,7 @@ TOP_NETLIST   ?= build/synth_depth_codec/depth_codec.v
 TOP_SDC       ?= constraints/depth_codec/flow.sdc
 
 stages := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
-          7_clock_tree 8_global_route 9_detail_route
+          7_clock_tree 8_global_route 9_detail_route 10_eco
 
 slice_env = DESIGN=codec_slice BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC)
 top_env   = DESIGN=depth_codec BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
@@ -17,20 +17,21 @@ top_env   = DESIGN=depth_codec BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC
 
 # stage N of a level: its script, its settings and stage N-1
 define stage_rule
-$(2)/$(3).odb: flow/$(subst $(firstword $(subst _, ,$(3)))_,,$(3)).tcl flow/load.tcl flow/$(1).tcl $(4)
+$(2)/$(3).odb: flow/$(subst $(firstword $(subst _, ,$(3)))_,,$(3)).tcl flow/load.tcl flow/$(1).tcl \
+  $(wildcard constraints/$(1)/*.sdc) $(4)
 	mkdir -p $(2)
 	$$($(5)_env) $$(PNR) -exit $$< > $(2)/$(3).log 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
 endef
 $(eval $(call stage_rule,codec_slice,$(SLICE_BUILD),1_floorplan,$(SLICE_NETLIST),slice))
 $(eval $(call stage_rule,depth_codec,$(TOP_BUILD),1_floorplan,$(TOP_NETLIST) $(SLICE_BUILD)/codec_slice.lef,top))
-$(foreach n,2 3 4 5 6 7 8 9, \
+$(foreach n,2 3 4 5 6 7 8 9 10, \
   $(eval $(call stage_rule,codec_slice,$(SLICE_BUILD),$(word $(n),$(stages)), \
     $(SLICE_BUILD)/$(word $(shell expr $(n) - 1),$(stages)).odb,slice)) \
   $(eval $(call stage_rule,depth_codec,$(TOP_BUILD),$(word $(n),$(stages)), \
     $(TOP_BUILD)/$(word $(shell expr $(n) - 1),$(stages)).odb,top)))
 
 # abstract of the routed slice for the top, a session for each corner's view
-SLICE_ABSTRACT_STAGE ?= 9_detail_route
+SLICE_ABSTRACT_STAGE ?= 10_eco
 $(SLICE_BUILD)/codec_slice.lef: flow/abstract.tcl $(SLICE_BUILD)/$(SLICE_ABSTRACT_STAGE).odb
 	for corner in slow typical fast; do \
 	  $(slice_env) STAGE=$(SLICE_ABSTRACT_STAGE) VIEW_CORNER=$$corner $(PNR) -exit $< > $(SLICE_BUILD)/abstract_$$corner.log 2>&1 \
@@ -57,18 +58,18 @@ SRAM_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.le
 define stream_gds
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(3),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(KIT_DIR)/KLayout/asap7.lyt > $(2)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/9_detail_route.def \
+	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/10_eco.def \
 	  -rd in_files="$(4)" -rd seal_file= -rd layer_map= -rd tech_file=$(2)/klayout.lyt -rd out_file=$(2)/$(1).gds \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
 endef
 
 # The top's wires end on the slice's pins, which the stream writes on the pin
 # datatype alone, so the slice's pins are drawn as metal too.
-$(SLICE_BUILD)/codec_slice.gds: $(SLICE_BUILD)/9_detail_route.odb flow/pin_metal.py
+$(SLICE_BUILD)/codec_slice.gds: $(SLICE_BUILD)/10_eco.odb flow/pin_metal.py
 	$(call stream_gds,codec_slice,$(SLICE_BUILD),$(KIT_LEFS) $(SRAM_LEFS),$(KIT_CELL_GDS))
 	$(KLAYOUT) -zz -rd gds=$@ -r flow/pin_metal.py >> $(SLICE_BUILD)/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
 
-$(TOP_BUILD)/depth_codec.gds: $(TOP_BUILD)/9_detail_route.odb $(SLICE_BUILD)/codec_slice.gds
+$(TOP_BUILD)/depth_codec.gds: $(TOP_BUILD)/10_eco.odb $(SLICE_BUILD)/codec_slice.gds
 	$(call stream_gds,depth_codec,$(TOP_BUILD),$(KIT_LEFS) $(SLICE_BUILD)/codec_slice.lef,$(KIT_CELL_GDS) $(SLICE_BUILD)/codec_slice.gds)
 
 # the routed top from its GDS: M2 to M6, each in a colour of its own. The
@@ -80,10 +81,10 @@ doc/images/depth_codec_routed.png: $(TOP_BUILD)/depth_codec.gds flow/gds_picture
 	  || { tail $(TOP_BUILD)/gds_picture.log; exit 1; }
 
 # the top's floorplan from the routed DEFs: slices, their SRAMs, the top's own cells and the clock entry
-doc/images/depth_codec_floorplan.png: $(TOP_BUILD)/9_detail_route.odb $(SLICE_BUILD)/9_detail_route.odb \
+doc/images/depth_codec_floorplan.png: $(TOP_BUILD)/10_eco.odb $(SLICE_BUILD)/10_eco.odb \
   $(SLICE_BUILD)/codec_slice.lef flow/floorplan_picture.py
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd top_def=$(TOP_BUILD)/9_detail_route.def \
-	  -rd slice_def=$(SLICE_BUILD)/9_detail_route.def \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd top_def=$(TOP_BUILD)/10_eco.def \
+	  -rd slice_def=$(SLICE_BUILD)/10_eco.def \
 	  -rd lefs="$(SLICE_BUILD)/codec_slice.lef $(SRAM_LEFS) $(KIT_LEFS)" -rd image=$@ -rd width=660 \
 	  -r flow/floorplan_picture.py > $(TOP_BUILD)/floorplan_picture.log 2>&1 \
 	  || { tail $(TOP_BUILD)/floorplan_picture.log; exit 1; }
@@ -114,7 +115,7 @@ doc/images/depth_codec_placed.png: $(TOP_BUILD)/6_detail_place.odb flow/picture.
 slice-floorplan: $(SLICE_BUILD)/2_power_grid.odb
 slice-place: $(SLICE_BUILD)/reports/6_detail_place.summary
 slice-cts: $(SLICE_BUILD)/reports/7_clock_tree.summary
-slice-route: $(SLICE_BUILD)/9_detail_route.odb
+slice-route: $(SLICE_BUILD)/10_eco.odb
 slice-abstract: $(SLICE_BUILD)/codec_slice.lef
 slice-gds: $(SLICE_BUILD)/codec_slice.gds
 slice-picture: $(SLICE_PICTURE)
@@ -123,7 +124,7 @@ slice-check: $(SLICE_BUILD)/6_detail_place.odb
 top-floorplan: $(TOP_BUILD)/2_power_grid.odb
 top-place: $(TOP_BUILD)/reports/6_detail_place.summary
 top-cts: $(TOP_BUILD)/reports/7_clock_tree.summary
-top-route: $(TOP_BUILD)/9_detail_route.odb
+top-route: $(TOP_BUILD)/10_eco.odb
 top-gds: $(TOP_BUILD)/depth_codec.gds
 top-routed-picture: doc/images/depth_codec_routed.png
 top-floorplan-picture: doc/images/depth_codec_floorplan.png

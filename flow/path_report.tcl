@@ -1,7 +1,7 @@
 # Worst paths of one mode at one corner on the routed level, with each pin's wire shown apart
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/9_detail_route.odb
+read_db $build/10_eco.odb
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

@@ -7,8 +7,8 @@ import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TOP_DEF = "build/depth_codec/9_detail_route.def"
-SLICE_DEF = "build/codec_slice/9_detail_route.def"
+TOP_DEF = "build/depth_codec/10_eco.def"
+SLICE_DEF = "build/codec_slice/10_eco.def"
 OUT = "doc/generated/scan_chains.rst"
 
 SCAN_FLOP = re.compile(r"SDFH\w*_ASAP7")

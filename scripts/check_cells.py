@@ -8,8 +8,8 @@ import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SLICE_DEF = "build/codec_slice/9_detail_route.def"
-TOP_DEFS = ["build/depth_codec/9_detail_route.def", "build/depth_codec/6_detail_place.def"]
+SLICE_DEF = "build/codec_slice/10_eco.def"
+TOP_DEFS = ["build/depth_codec/10_eco.def", "build/depth_codec/6_detail_place.def"]
 SLICE_LEF = "build/codec_slice/codec_slice.lef"
 BAD_CASE = "tests/cases/cells/bad_slice.def"
 BAD_EXPECTED = "tests/cases/cells/bad_slice.expected"

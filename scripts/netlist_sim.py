@@ -25,7 +25,7 @@ def routed_netlist(level, given=None):
     if given:
         candidates = [given]
     else:
-        candidates = [f"build/{level}/9_detail_route.v", f"build/checks/netlist/{level}.v"]
+        candidates = [f"build/{level}/10_eco.v", f"build/checks/netlist/{level}.v"]
     for path in candidates:
         if os.path.isfile(path):
             return path

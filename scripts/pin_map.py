@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-TOP_DEF = "build/depth_codec/9_detail_route.def"
+TOP_DEF = "build/depth_codec/10_eco.def"
 SLICE_LEF = "views/codec_slice/codec_slice.lef"
 
 EDGES = ("north", "east", "south", "west")

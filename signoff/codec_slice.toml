@@ -3,7 +3,7 @@ design = "designs/codec_slice.json"
 
 [files]
 synth = "build/synth_codec_slice/codec_slice.v"
-def = "build/codec_slice/9_detail_route.def"
+def = "build/codec_slice/10_eco.def"
 gds = "build/codec_slice/codec_slice.gds"
 
 # Modes

@@ -7,7 +7,7 @@ slice = "views"
 
 [files]
 synth = "build/synth_depth_codec/depth_codec.v"
-def = "build/depth_codec/9_detail_route.def"
+def = "build/depth_codec/10_eco.def"
 gds = "build/depth_codec/depth_codec.gds"
 
 # Modes

@@ -1,0 +1,177 @@
+# Post-route ECO: setup, hold and limits repaired on the extracted wires of the routed database
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage 9_detail_route
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set block [ord::get_db_block]
+set rc_rules $platform/rcx_patterns.rules
+set route_layers [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
+set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+
+# figures of the extracted layout: setup at the slow corner, hold at the fast
+# one, and the limits, each scan port group apart from the registers
+proc eco_figures {} {
+  extract_parasitics -ext_model_file $::rc_rules -for_timing
+  set figures [dict create]
+  foreach {name check corner} {setup max slow hold min fast} {
+    set worst {}
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_delay $check -corner $corner -sort_by_slack -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0] {
+      set slack [get_property $path slack]
+      set total [expr {$total + $slack}]
+      incr failing
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    set paths [find_timing_paths -path_delay $check -corner $corner -sort_by_slack -group_path_count 1]
+    dict set figures ${name}_worst [get_property [lindex $paths 0] slack]
+    dict set figures ${name}_total $total
+    dict set figures ${name}_failing $failing
+  }
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  dict set figures fanout [sta::max_fanout_violation_count]
+  set area 0.0
+  set cells 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  dict set figures cells $cells
+  dict set figures area [expr {$area / double($dbu * $dbu)}]
+  return $figures
+}
+
+# every cell by name: master, place and orientation
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+set figures_before [eco_figures]
+set states_before [cell_states]
+set figures $figures_before
+set rounds_run 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    set figures [eco_figures]
+  }
+  if {[dict get $figures setup_worst] >= $eco_setup_margin && [dict get $figures hold_worst] >= $hold_margin
+      && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0 && [dict get $figures fanout] == 0} {
+    break
+  }
+  set states [cell_states]
+  incr rounds_run
+
+  # Repairs see the extracted wires; the new and resized cells get global
+  # routes, and the placer moves only them.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $states $name] && [dict get $states $name] eq $state} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The router keeps every wire but those of nets on a changed cell.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/10_eco.drc.rpt {*}$route_layers
+  puts [format "eco round %d: %d cells changed, %d nets routed again" $round [llength $changed] [dict size $nets]]
+}
+set figures_after [eco_figures]
+
+# fill once the cells stand
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# changed cells and the table of figures
+set states_after [cell_states]
+set added 0
+set removed 0
+set resized 0
+set moved 0
+set changes [open $build/10_eco.changes.txt w]
+puts $changes "# cells that the post-route ECO added, removed, resized or moved (flow/eco.tcl)"
+dict for {name state} $states_after {
+  if {[string match FILLER* [lindex $state 0]] || [string match DECAP* [lindex $state 0]]} {
+    continue
+  }
+  if {![dict exists $states_before $name]} {
+    puts $changes "added $name [lindex $state 0]"
+    incr added
+  } elseif {[lindex [dict get $states_before $name] 0] ne [lindex $state 0]} {
+    puts $changes "resized $name [lindex [dict get $states_before $name] 0] [lindex $state 0]"
+    incr resized
+  } elseif {[dict get $states_before $name] ne $state} {
+    puts $changes "moved $name [lindex $state 0]"
+    incr moved
+  }
+}
+dict for {name state} $states_before {
+  if {![dict exists $states_after $name]} {
+    puts $changes "removed $name [lindex $state 0]"
+    incr removed
+  }
+}
+close $changes
+
+set summary [open $build/10_eco.summary w]
+puts $summary [format "eco rounds %d of %d; cells added %d, removed %d, resized %d, moved %d" \
+  $rounds_run $eco_rounds $added $removed $resized $moved]
+puts $summary [format "%-28s %14s %14s" figure before after]
+foreach {key label scale} {setup_worst "setup worst, slow (ps)" 1 setup_total "setup total, slow (ps)" 1
+    setup_failing "setup ends failing" 1 hold_worst "hold worst, fast (ps)" 1 hold_total "hold total, fast (ps)" 1
+    hold_failing "hold ends failing" 1 slew "slew violations" 1 capacitance "capacitance violations" 1
+    fanout "fanout violations" 1 cells "cells" 1 area "cell area (um2)" 1} {
+  puts $summary [format "%-28s %14.1f %14.1f" $label [dict get $figures_before $key] [dict get $figures_after $key]]
+}
+close $summary
+puts [read [open $build/10_eco.summary]]
+
+write_db $build/10_eco.odb
+write_def $build/10_eco.def
