@@ -17,11 +17,11 @@ FLAT_CHECKS_fast := hold
 # $(1) level, $(2) its build folder. The routed database is no prerequisite, so that a check never starts
 # the layout flow: the level is extracted again when its database or the script is newer than its SPEF.
 define flat_extract
-	test -f $(2)/9_detail_route.odb
-	if [ ! -f $(FLAT_DIR)/$(1)/fast.spef ] || [ $(2)/9_detail_route.odb -nt $(FLAT_DIR)/$(1)/fast.spef ] \
+	test -f $(2)/10_eco.odb
+	if [ ! -f $(FLAT_DIR)/$(1)/fast.spef ] || [ $(2)/10_eco.odb -nt $(FLAT_DIR)/$(1)/fast.spef ] \
 		|| [ scripts/flat_timing.tcl -nt $(FLAT_DIR)/$(1)/fast.spef ]; then \
 		mkdir -p $(FLAT_DIR)/$(1); rm -f $(FLAT_DIR)/$(1)/*.spef; \
-		STEP=extract THREADS=$(FLAT_THREADS) ODB=$(2)/9_detail_route.odb NETLIST=$(FLAT_DIR)/$(1)/netlist.v \
+		STEP=extract THREADS=$(FLAT_THREADS) ODB=$(2)/10_eco.odb NETLIST=$(FLAT_DIR)/$(1)/netlist.v \
 			SPEF_DIR=$(FLAT_DIR)/$(1) EXTRACTION_MODELS="$(FLAT_MODELS)" EXTRACTION_RULES=$(FLAT_RULES) \
 			$(PNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)/extract.log 2>&1 \
 			|| { tail -20 $(FLAT_DIR)/$(1)/extract.log; rm -f $(FLAT_DIR)/$(1)/*.spef; exit 1; }; \

@@ -33,15 +33,15 @@ reset-check-bad: | build
 SLICE_BUILD ?= build/codec_slice
 TOP_BUILD ?= build/depth_codec
 CHECK_NETLISTS := build/checks/netlist
-SLICE_ROUTED_NETLIST = $(or $(wildcard $(SLICE_BUILD)/9_detail_route.v),$(CHECK_NETLISTS)/codec_slice.v)
-TOP_ROUTED_NETLIST = $(or $(wildcard $(TOP_BUILD)/9_detail_route.v),$(CHECK_NETLISTS)/depth_codec.v)
+SLICE_ROUTED_NETLIST = $(or $(wildcard $(SLICE_BUILD)/10_eco.v),$(CHECK_NETLISTS)/codec_slice.v)
+TOP_ROUTED_NETLIST = $(or $(wildcard $(TOP_BUILD)/10_eco.v),$(CHECK_NETLISTS)/depth_codec.v)
 NETLIST_SIM = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --threads 4 --seed 1
 
 # $(1) level, $(2) its build folder; writes the netlist when it is missing or older than the database
 define export_netlist
-	if [ ! -f $(CHECK_NETLISTS)/$(1).v ] || [ $(2)/9_detail_route.odb -nt $(CHECK_NETLISTS)/$(1).v ]; then \
+	if [ ! -f $(CHECK_NETLISTS)/$(1).v ] || [ $(2)/10_eco.odb -nt $(CHECK_NETLISTS)/$(1).v ]; then \
 		mkdir -p $(CHECK_NETLISTS); \
-		ODB=$(2)/9_detail_route.odb DEF=$(CHECK_NETLISTS)/$(1).def NETLIST=$(CHECK_NETLISTS)/$(1).v \
+		ODB=$(2)/10_eco.odb DEF=$(CHECK_NETLISTS)/$(1).def NETLIST=$(CHECK_NETLISTS)/$(1).v \
 			$(PNR) -exit tools/export_stage.tcl > $(CHECK_NETLISTS)/$(1).export.log 2>&1 \
 			|| { tail -20 $(CHECK_NETLISTS)/$(1).export.log; exit 1; }; \
 	fi
@@ -50,12 +50,12 @@ endef
 .PHONY: check-netlist check-netlist-top scan-check scan-check-top scan-check-bad \
 	bist-check bist-check-top bist-check-bad
 check-netlist: | build
-	test -f $(SLICE_BUILD)/9_detail_route.odb
-	$(if $(wildcard $(SLICE_BUILD)/9_detail_route.v),,$(call export_netlist,codec_slice,$(SLICE_BUILD)))
+	test -f $(SLICE_BUILD)/10_eco.odb
+	$(if $(wildcard $(SLICE_BUILD)/10_eco.v),,$(call export_netlist,codec_slice,$(SLICE_BUILD)))
 
 check-netlist-top: check-netlist
-	test -f $(TOP_BUILD)/9_detail_route.odb
-	$(if $(wildcard $(TOP_BUILD)/9_detail_route.v),,$(call export_netlist,depth_codec,$(TOP_BUILD)))
+	test -f $(TOP_BUILD)/10_eco.odb
+	$(if $(wildcard $(TOP_BUILD)/10_eco.v),,$(call export_netlist,depth_codec,$(TOP_BUILD)))
 
 # Scan shift and capture through every chain, four-state; the top's takes a few minutes
 scan-check: check-netlist
