@@ -94,6 +94,14 @@ foreach iterm $macro_clocks {
   puts [format "clock tree: %s/%s on %s, a %s beside %s" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$net getName] [[$leaf_driver getMaster] getName] [$leaf_driver getName]]
 }
+
+# delay buffers ahead of chosen clock gates
+if {[info exists clock_gate_delays]} {
+  foreach {gate cell} $clock_gate_delays {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] -buffer_name clkbuf_gate_delay \
+      -net_name clknet_gate_delay
+  }
+}
 detailed_placement
 
 # The port budgets count from the tree's mean arrival once it is built, so
