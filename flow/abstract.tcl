@@ -22,7 +22,7 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {[scan $stage %d] >= 9} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_routed
 } elseif {[scan $stage %d] >= 8} {
   global_route
   estimate_parasitics -global_routing

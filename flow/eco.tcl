@@ -7,7 +7,6 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set block [ord::get_db_block]
-set rc_rules $platform/rcx_patterns.rules
 set route_layers [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
 set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
 set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
@@ -15,7 +14,7 @@ set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin :
 # figures of the extracted layout: setup at the slow corner, hold at the fast
 # one, and the limits, each scan port group apart from the registers
 proc eco_figures {} {
-  extract_parasitics -ext_model_file $::rc_rules -for_timing
+  extract_routed
   set figures [dict create]
   foreach {name check corner} {setup max slow hold min fast} {
     set worst {}

@@ -11,9 +11,10 @@ TOP_SDC       ?= constraints/depth_codec/flow.sdc
 stages := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
           7_clock_tree 8_global_route 9_detail_route 10_eco
 
-slice_env = DESIGN=codec_slice BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC)
+slice_env = DESIGN=codec_slice BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
+            OPENROAD=$(OPENROAD)
 top_env   = DESIGN=depth_codec BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
-            SLICE_BUILD=$(SLICE_BUILD)
+            SLICE_BUILD=$(SLICE_BUILD) OPENROAD=$(OPENROAD)
 
 # stage N of a level: its script, its settings and stage N-1
 define stage_rule

@@ -42,6 +42,27 @@ proc read_lefs {} {
   }
 }
 
+# Wires of the routed design as it stands, for timing: OpenROAD extracts them
+# from a DEF of it (rcx_extract.tcl) and the timer reads its SPEF. Our own
+# extraction spreads the coupling of a wire along it, where OpenRCX, and with
+# it sign-off, puts all the coupling of a straight run at its far end. On the
+# long runs between the strip and the slices the flow read up to 51 ps more
+# setup slack than sign-off.
+proc extract_routed {} {
+  set lefs [list $::platform/lef/asap7_tech_1x_201209.lef]
+  foreach flavour $::vt_flavours {
+    lappend lefs $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  lappend lefs {*}$::macro_lefs
+  set def $::build/extract_routed.def
+  set spef $::build/extract_routed.spef
+  file delete $spef
+  write_def $def
+  exec env LEFS=$lefs DEF=$def SPEF=$spef $::env(OPENROAD) -no_splash -threads 1 \
+    -exit $::flow_dir/rcx_extract.tcl > $::build/extract_routed.log 2>@1
+  read_spef $spef
+}
+
 # opens a stage's database with its constraints and wire values
 proc open_stage {name} {
   read_db $::build/$name.odb

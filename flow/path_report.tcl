@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_db $build/10_eco.odb
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_routed
 
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)

@@ -24,7 +24,7 @@ if {[llength $scan_outputs]} {
 
 # wires: extracted once routed, else those of a trial global route, which is not kept
 if {[scan $stage %d] >= 9} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_routed
 } else {
   global_route -verbose -congestion_report_file $reports/$stage.congestion.rpt -allow_congestion
   estimate_parasitics [expr {[scan $stage %d] >= 8 ? "-global_routing" : "-placement"}]

@@ -2,18 +2,13 @@
 
 set_thread_count $::env(THREADS)
 
-# Extraction of one level, a SPEF for each corner
+# Netlist and DEF of one level, for the extraction that follows
 if {$::env(STEP) eq "extract"} {
   read_db $::env(ODB)
 
   # Fillers, decaps and taps have no Liberty, and would link as empty boxes.
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(NETLIST)
-
-  foreach {corner model} $::env(EXTRACTION_MODELS) {
-    define_process_corner -ext_model_index $model $corner
-    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-    write_spef [file join $::env(SPEF_DIR) $corner.spef]
-  }
+  write_def $::env(DEF)
   exit
 }
 
