@@ -7,31 +7,35 @@ FLAT_MODES ?= func shift capture bist
 FLAT_SLICES := 8
 FLAT_MAX_INSERTION := 590
 FLAT_MAX_SKEW := 100
-FLAT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-# The kit's rules hold one model, which serves every corner alike.
-FLAT_MODELS := slow 0 typical 0 fast 0
+# The kit's extraction rules hold one model, which serves every corner alike.
+FLAT_CORNERS := slow typical fast
 # setup at the slow corner, hold at both
 FLAT_CHECKS_slow := setup hold
 FLAT_CHECKS_fast := hold
 
-# $(1) level, $(2) its build folder. The routed database is no prerequisite, so that a check never starts
-# the layout flow: the level is extracted again when its database or the script is newer than its SPEF.
+# $(1) level, $(2) its build folder, $(3) its LEFs. The routed database is no prerequisite, so that a check
+# never starts the layout flow: the level is extracted again when its database or a script is newer than its
+# SPEF. laypnr writes the netlist and DEF, and OpenROAD extracts them as sign-off does (flow/rcx_extract.tcl).
 define flat_extract
 	test -f $(2)/10_eco.odb
 	if [ ! -f $(FLAT_DIR)/$(1)/fast.spef ] || [ $(2)/10_eco.odb -nt $(FLAT_DIR)/$(1)/fast.spef ] \
-		|| [ scripts/flat_timing.tcl -nt $(FLAT_DIR)/$(1)/fast.spef ]; then \
+		|| [ scripts/flat_timing.tcl -nt $(FLAT_DIR)/$(1)/fast.spef ] \
+		|| [ flow/rcx_extract.tcl -nt $(FLAT_DIR)/$(1)/fast.spef ]; then \
 		mkdir -p $(FLAT_DIR)/$(1); rm -f $(FLAT_DIR)/$(1)/*.spef; \
 		STEP=extract THREADS=$(FLAT_THREADS) ODB=$(2)/10_eco.odb NETLIST=$(FLAT_DIR)/$(1)/netlist.v \
-			SPEF_DIR=$(FLAT_DIR)/$(1) EXTRACTION_MODELS="$(FLAT_MODELS)" EXTRACTION_RULES=$(FLAT_RULES) \
-			$(PNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)/extract.log 2>&1 \
-			|| { tail -20 $(FLAT_DIR)/$(1)/extract.log; rm -f $(FLAT_DIR)/$(1)/*.spef; exit 1; }; \
+			DEF=$(FLAT_DIR)/$(1)/routed.def $(PNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)/extract.log 2>&1 \
+			|| { tail -20 $(FLAT_DIR)/$(1)/extract.log; exit 1; }; \
+		LEFS="$(abspath $(3))" DEF=$(FLAT_DIR)/$(1)/routed.def SPEF=$(FLAT_DIR)/$(1)/extracted.spef \
+			$(OPENROAD) -no_splash -threads 1 -exit flow/rcx_extract.tcl >> $(FLAT_DIR)/$(1)/extract.log 2>&1 \
+			|| { tail -20 $(FLAT_DIR)/$(1)/extract.log; exit 1; }; \
+		for corner in $(FLAT_CORNERS); do cp $(FLAT_DIR)/$(1)/extracted.spef $(FLAT_DIR)/$(1)/$$corner.spef; done; \
 	fi
 endef
 
 .PHONY: flat-extract
 flat-extract: | build
-	$(call flat_extract,codec_slice,$(SLICE_BUILD))
-	$(call flat_extract,depth_codec,$(TOP_BUILD))
+	$(call flat_extract,codec_slice,$(SLICE_BUILD),$(KIT_LEFS) $(SRAM_LEFS))
+	$(call flat_extract,depth_codec,$(TOP_BUILD),$(KIT_LEFS) $(SLICE_BUILD)/codec_slice.lef)
 
 # $(1) mode, $(2) corner, $(3) report folder, $(4) further variables; the session's figures, then its status
 define flat_session
