@@ -37,8 +37,8 @@ Plan review
      - 256-bit one-plane and 384-bit two-plane buffers are built at once; the
        memory port's request buffer holds at least four beats; only a raw
        victim is read twice.
-     - ``test=workload`` (8 cycles a tile); ``test=formats`` (plane break in
-       row 7)
+     - ``test=workload`` (64 / lanes cycles a tile); ``test=formats`` (plane
+       break in row 7)
    * - R3
      - Two tile writes interleaved on one port deadlock when each slice locks
        on its first transfer.
@@ -186,9 +186,11 @@ Encoder lanes review
 --------------------
 
 The plan for four encoder lanes was read against the requirements and the
-rest of the specification before the four-lane encoder was written. Runs at
-four lanes use the define ``DEPTH_CODEC_ENCODER_LANES=4`` (``make bench
-BENCH_LANES=4``, ``make function-lanes4``).
+rest of the specification before the four-lane encoder was written. Four
+lanes are now the default of the define ``DEPTH_CODEC_ENCODER_LANES``, and
+eight remain a build option. Runs at eight lanes set the define to 8 (``make
+bench BENCH_LANES=8``, and ``make function-lanes8`` with the configuration
+``signoff/codec_slice_lanes8.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +234,8 @@ BENCH_LANES=4``, ``make function-lanes4``).
      - The read-only ``CONFIG`` register gives the lane count. The bench
        prints ``encoder_lanes`` from it and holds the flush to 64 / lanes
        cycles a tile.
-     - ``test=workload`` at both lane counts on the RTL (``function``,
-       ``function-lanes4``) and on the four-lane trial netlist;
+     - ``test=workload`` at both lane counts on the RTL (``function`` at four,
+       ``function-lanes8`` at eight) and on the four-lane trial netlist;
        ``bench-rate-bad``
    * - L4
      - Both lane counts lie above 26,000 cells, so "nearer" means "fewer",

@@ -220,6 +220,26 @@ required. Because up to a full credit count of old writes may still be queued
 when ``link_up`` rises, the fabric must buffer twice its credit count or drain
 those writes before it grants again.
 
+Rate
+----
+
+Each slice is built with four encoder lanes and encodes a tile every 16 core
+cycles. The workload testbench measured 15.99 cycles a tile, so
+``encode_cycles_per_tile`` times ``encoder_lanes`` is 63.96 against the limit
+of 64. With all eight slices flushing at once, the unit writes back a tile
+every two core cycles, or 530 million tiles a second. A flush of full dirty
+caches (32 tiles a slice) thus takes about 512 core cycles, about 0.48 us,
+before its last writes drain, and the GPU should allow that much at the end
+of a pass. During it each memory-fabric port carries a two-plane tile's three
+beats and its one-byte mode write every 16 cycles.
+
+Depth-test hits do not depend on the lane count. A write that evicts a dirty
+two-plane victim waits for the victim's last row, so it takes about 34
+cycles instead of the 25 of eight lanes. The figures of every kind of
+transfer are in the *Depth codec specification*, section *Rate*. A build
+with eight lanes halves the encoding time, but only the four-lane build is
+laid out.
+
 Software
 --------
 
@@ -227,6 +247,12 @@ Software clears the mode table (every tile raw) and sets both base addresses
 before it sets ``CONTROL[0]``. A flush covers every depth-test beat accepted
 before the ``COMMAND`` write. A BIST run invalidates every tile without
 writing it back, so software flushes first.
+
+The read-only ``CONFIG`` register at offset 0x20 gives the encoder lane count
+of every slice in bits [3:0]. It is a constant of the build and reads 4 in
+this one, so a driver can take the flush time of a tile as 64 /
+``CONFIG[3:0]`` cycles rather than assume a lane count. The register is defined in the
+*Depth codec interface*, section *AXI4-Lite registers*.
 
 Test access
 -----------
@@ -277,6 +303,9 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff``, with a
 ``MANIFEST`` that lists every file with its size in bytes and its SHA-256.
+Every view is taken from the level's final database, the one that the
+post-route ECO stage (``10_eco``, run by ``flow/eco.tcl``) writes after it
+has repaired timing, routed the changed nets again and filled the rows.
 
 ==========  =========================================  =========================================
 view        ``codec_slice``                            ``depth_codec``
@@ -291,11 +320,12 @@ SDC         ``func``, ``shift``, ``capture``,          ``func``, ``shift``, ``ca
             ``bist``                                   ``bist``
 ==========  =========================================  =========================================
 
-The kit's extraction rules hold one model, so the three SPEF files carry the
-same parasitics and the corners differ in their cell views alone. Each SDC is
-written by the timer from the mode's constraints on the routed level, with the
-reference pin of every port budget resolved, so it reads without the
-project's scripts.
+The SPEF files come from the same OpenROAD extraction of that database that
+sign-off uses. The kit's extraction rules hold one model, so the three SPEF
+files carry the same parasitics and the corners differ in their cell views
+alone. Each SDC is written by the timer from the mode's constraints on the
+routed level, with the reference pin of every port budget resolved, so it
+reads without the project's scripts.
 
 The slice's LEF and Liberty views are also committed in ``views/codec_slice``
 for integration to read from the repository. Every whole sign-off run of the

@@ -188,8 +188,9 @@ residual zero, and is sent as 256 bits with ``a_A`` = 1000, ``dx_A`` = 3 and
 Encoder lanes
 ~~~~~~~~~~~~~
 
-The encoder is built with eight lanes or four, one setting for every slice
-that ``CONFIG`` reports (interface document, AXI4-Lite registers). With eight
+The encoder is built with four lanes, or with eight as a build option, and
+the define ``DEPTH_CODEC_ENCODER_LANES`` sets one count for every slice, which
+``CONFIG`` reports (interface document, AXI4-Lite registers). With eight
 lanes it takes a row a cycle, as above. With four it takes half a row a
 cycle, the west half (columns 0 to 3, the west macro's bits) and then the east
 half, so each of its stages spends two cycles on a row and a tile takes 16
@@ -418,13 +419,12 @@ Test
 ----
 
 Every flop except the TAP's, the reset synchronizers' and the clock phase
-register is a scan flop. Each slice has about 10,150 flops, so its 16 chains
-hold about 635 flops each, stitched
-by placement and within 3% of one another in length, each ending in a lockup
-latch before its ``scan_out`` pin. The top has 8 chains of 1,057 or
-1,058 flops. A lockup latch sits
-wherever a chain passes between the ``core_clk`` and ``axil_clk`` branches or
-crosses a partition edge. Clock gates are the kit's integrated clock gates,
+register is a scan flop. Each slice has 10,186 flops, so its 16 chains hold
+about 637 flops each, stitched by placement and within 3% of one another in
+length, each ending in a lockup latch before its ``scan_out`` pin. The top
+has 8 chains of 1,057 or 1,058 flops. A lockup latch sits wherever a chain
+passes between the ``core_clk`` and ``axil_clk`` branches or crosses a
+partition edge. Clock gates are the kit's integrated clock gates,
 with their test enable on ``scan_en``.
 
 The memory BIST runs March C- on every macro of the unit at once:
@@ -467,8 +467,9 @@ lanes and their rate, because the tree, repair and the flow's settings move
 that much. Four lanes save 5,412 cells (10.9%), every testbench run passes at
 16 cycles a tile (64 / 4), and the four-lane slice placed on its own outline
 has +23.8 ps at the slow corner, 2.5% of the period, with +89.2 ps on its
-row recurrence. Four lanes are therefore the slice's lane count. The
-released layout keeps eight lanes until a four-lane layout is signed off.
+row recurrence. Four lanes are therefore the slice's lane count, and both
+levels are laid out with them (runs r24 and r25). Eight lanes remain a build
+option, which is tested on the RTL alone.
 
 With four lanes the standard cells take 7,506 um2 as scanned, so the core is
 (3,511 + 1.12 x 7,506) / 0.54 = 22,071 um2. On the site and row grid this is
@@ -515,10 +516,11 @@ depth-test ports' wires into the strip. With margins of 1.08 um and 4.32 um
 of room for the edge pins, the die is
 2 x 1.08 + 4 x (126.576 + 11) + 11 = 563.5 um wide and
 2 x (1.08 + 4.32 + 189.0) + 55.08 = 443.9 um tall.
-The floorplan rounds this to 563.544 by 444.420 um (250,450 um2). With the
-four-lane slice of 123.552 by 184.680 um the same rule gives a die of
-551.448 by 435.780 um (240,310 um2), with the channels, the strip, the pin
-sides and the clock and power plans unchanged.
+The floorplan rounded this to 563.544 by 444.420 um (250,450 um2) for the
+eight-lane slice. The four-lane slice of 123.552 by 184.680 um gives by the
+same rule the die that is laid out now, 551.448 by 435.780 um (240,310 um2),
+with the channels, the strip, the pin sides and the clock and power plans
+unchanged.
 
 The strip is sized for its wires rather than its cells. Each depth port's
 broadcast and return bus carry 2 x (256 + control) wires across the whole
@@ -549,6 +551,28 @@ layers: M8 straps of 2 um every 6 um (2 um is the widest M8 allows, with
 eighth of the bump pitch, so two or three straps of a bump's own net run
 under each 16 um pad, and the drop analysis feeds each of them every 2 um
 along the pad. The M8 straps cross the slices' M7 straps in a macro grid.
+
+Cell counts
+~~~~~~~~~~~
+
+The plan estimated 26,000 cells a slice and 13,000 for the top, or 221,000
+for the unit, and the routed four-lane layout holds 2.1 times as many. The
+estimate left out the encoder's break search, the row buffers and the scan
+flops, and at four lanes the encoder alone takes about 20,700 cells and the
+decoder about 9,700. The top grows after synthesis by its port buffers, the
+repair buffers on the long wires of a 551 um die and its hold buffers.
+
+=========  ========  ===========  ========  ========  ===============
+level      estimate  synthesized  placed    routed    layout run
+=========  ========  ===========  ========  ========  ===============
+slice      26,000    44,428       48,971    52,435    r24
+top        13,000    25,936       39,689    51,611    r25
+unit       221,000   381,360      431,457   471,091   r24 and r25
+=========  ========  ===========  ========  ========  ===============
+
+The unit is eight slices and the top. Counts are of standard cells without
+fill and taps, after detailed placement and after the post-route ECO, and
+the synthesized slice holds 10,186 flops.
 
 Clock tree
 ~~~~~~~~~~
@@ -604,6 +628,36 @@ The workload is the flush of full dirty caches of two-plane tiles on all
 eight slices at once. The testbench prints ``encode_start_ns`` and
 ``encode_end_ns`` around it, with the caches loaded before the window and no
 other traffic inside it, and these figures bound the power window.
+
+Closure
+~~~~~~~
+
+Both levels are repaired as they are placed, given their clock tree and
+globally routed, and detailed routing (stage ``9_detail_route``) then only
+routes. A post-route ECO, stage ``10_eco`` (``flow/eco.tcl``), works on the
+routed database. It repairs setup at SS and hold at FF with the derates and
+uncertainty of the constraints, and slew, capacitance and fanout, by sizing,
+buffering or a change of threshold voltage. Only new and resized cells move,
+and only the nets of changed cells are routed again. The ECO then extracts
+the wires anew, fills the rows and writes the final database, which the GDS,
+the abstracts and the hand-off views are built from. The slice's ECO aims at
+5 ps of setup slack rather than zero, and both levels keep a 10 ps hold
+margin.
+
+Routed stages are timed on an OpenROAD extraction (``flow/rcx_extract.tcl``),
+the same as sign-off's. The router's own extraction spreads the coupling of a
+wire along it, where sign-off's puts the whole coupling of a straight run at
+its far end. While the flow used the router's extraction, it read up to
+51 ps more setup slack than sign-off on the top's long runs from the strip to
+the slices. On sign-off's parasitics, the endpoint at which the flow is
+kindest now differs from sign-off by 0.5 ps at both levels (``make
+compare-timing``).
+
+In the slice, the clock gate at the head of the response queue
+(``u_queue.u_head_gate``) takes its enable from the ``xb_rsp_ready`` port
+through one gate, while the tree clocks it about 100 ps ahead of the
+registers. An SLVT ``BUFx2`` ahead of its clock pin delays the gate and its
+branch, which gives the port's path back the time it lacks.
 
 Protocol models
 ---------------
