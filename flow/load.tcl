@@ -54,13 +54,13 @@ proc extract_routed {} {
     lappend lefs $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
   lappend lefs {*}$::macro_lefs
-  set def $::build/extract_routed.def
-  set spef $::build/extract_routed.spef
-  file delete $spef
-  write_def $def
-  exec env LEFS=$lefs DEF=$def SPEF=$spef $::env(OPENROAD) -no_splash -threads 1 \
-    -exit $::flow_dir/rcx_extract.tcl > $::build/extract_routed.log 2>@1
-  read_spef $spef
+  # files of this session alone, since reports of one level run side by side
+  set name $::build/extract_routed_[pid]
+  write_def $name.def
+  exec env LEFS=$lefs DEF=$name.def SPEF=$name.spef $::env(OPENROAD) -no_splash -threads 1 \
+    -exit $::flow_dir/rcx_extract.tcl > $name.log 2>@1
+  read_spef $name.spef
+  file delete $name.def $name.spef $name.log
 }
 
 # opens a stage's database with its constraints and wire values
