@@ -122,6 +122,12 @@ set hold_margin 10
 
 # route
 set route_hold_repair 0
+
+# post-route ECO
+# The scan outputs of the far slices are timed against the mean arrival of
+# the top's registers here and of the unit's in flat timing, which lies about
+# 10 ps earlier, so setup repair aims past both.
+set eco_setup_margin 25
 set fill_cells {}
 foreach flavour $vt_flavours {
   foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -5,6 +5,14 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
+# Nets of unread ports reach no cell, and a netlist that the timer reads has
+# no such nets, so their parasitics are left out.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 # The technology LEF has no via resistance, so the cut layers take the kit's
 # values of setRC.tcl, in ohms.
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {

@@ -69,9 +69,16 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 set missing {}
 foreach line [split $annotation \n] {
   if {![string match " *" $line]} continue
-  set pin [get_pins [string trim $line]]
+  # a top-level input that is never read drives no net, and its wire has no parasitics
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  set port_driver 0
+  if {![llength $pin]} {
+    set pin [get_ports $name]
+    set port_driver 1
+  }
   set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + $port_driver > 1} {
     lappend missing [get_full_name $pin]
   }
 }
