@@ -2,6 +2,7 @@
 """Runs the memory BIST of every macro on the routed slice netlist, or on the top, and reports its length."""
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -35,7 +36,8 @@ def main():
         models = [replacement if os.path.basename(model) == name else model for model in models]
     if args.rtl:
         design = json.load(open(f"designs/{args.level}.json"))["files"]
-        sources = models + ["tb/cells/ICGx1_ASAP7_75t_R.sv"] + design
+        # the RTL instantiates a few kit cells (clock gates, the reset bypass)
+        sources = models + sorted(glob.glob("tb/cells/*.sv")) + design
         print(f"RTL of {args.level}")
     else:
         netlists = args.netlist or [routed_netlist(args.level)]
