@@ -34,3 +34,11 @@ so7,depth_codec,routed top of r23,sign-off,23.4,0.0,12.0,0,0,7006,whole run SIGN
 rel1,both levels,release commit 6ea3f57 in a clean checkout with an empty build,sign-off and own checks,23.4,0.0,12.0,0,0,7006,make signoff exit 0 in 104 minutes; both SIGNOFF PASS; layouts and netlists byte for byte equal to so5 and so7; every main figure equal
 t01a,codec_slice,eight-lane slice RTL of c9df738 (netlist equal to the release's),6_detail_place,19.0,0.0,2.5,,,12006,lane trial at 8 lanes: 49840 cells; the stage figures of r21
 t01b,codec_slice,four-lane slice RTL of c9df738,6_detail_place,23.8,0.0,2.1,,,11498,lane trial at 4 lanes: 44428 cells; die 123.552 x 184.680 um; row recurrence +89.2 ps; floorplan check pass
+r24,codec_slice,four-lane slice RTL,10_eco,11.6,0.0,11.1,0,0,11847,four lanes on a die of 123.552 x 184.680 um; delay buffer ahead of the head clock gate; post-route ECO 1 round: 924 hold buffers and 134 resized; router's extraction
+r25,depth_codec,top RTL with CONFIG on the r24 slice views,10_eco,8.6,0.0,12.2,0,0,189733,die 551.448 x 435.780 um; scan_en two periods in the flow; ECO 1 round: 1464 added and 809 resized; core_clk +43.7; sign-off slack alone +50.5 / +12.1
+c01,both levels,r24 and r25,timing comparison,,,,,,,flow kinder than sign-off by up to 51.4 ps on the top (router's extraction); +0.5 ps on sign-off's parasitics; routed stages now use OpenROAD's extraction
+so8,codec_slice,routed slice of r24,sign-off,11.8,0.0,10.7,0,0,8261.5,whole run: 29 passed and record failed (figures of release 1.0); 45.4 mW
+r26,codec_slice,four-lane slice RTL,10_eco,11.3,0.0,11.2,0,0,11847,r24 with the sign-off extraction in the ECO; stages 1 to 9 byte for byte those of r24; ECO 1 round: 933 hold buffers and 116 resized
+r27,depth_codec,top RTL with CONFIG on the r26 slice views,10_eco,7.5,0.0,10.1,0,0,190039,sign-off extraction; ECO 1 round: 3577 hold buffers and 363 resized; core_clk +29.9; flat timing -13.2 ps on slice 7's scan outputs
+r28,depth_codec,top RTL with CONFIG on the r26 slice views,10_eco,26.2,0.0,10.1,0,0,190039,r27 with the ECO's setup aim at 25 ps: 2 more buffers and 7 more resized; flat timing passes (scan outputs +11.4)
+so9,codec_slice,routed slice of r26,sign-off,11.4,0.0,11.2,0,0,8261.5,whole run SIGNOFF PASS (29 passed) and recorded; 45.4 mW; die 22818 um2

@@ -1,23 +1,23 @@
 name,figure,value
 codec_slice,bench_bist_run_ns,2700
-codec_slice,bench_cycles,3038
-codec_slice,bench_encode_cycles_per_tile,8
-codec_slice,bench_encode_end_ns,1993.03
+codec_slice,bench_cycles,3296
+codec_slice,bench_encode_cycles_per_tile,15.99
+codec_slice,bench_encode_end_ns,2235.38
 codec_slice,bench_encode_start_ns,1728.05
-codec_slice,bench_encoder_lanes,8
+codec_slice,bench_encoder_lanes,4
 codec_slice,bench_hit_latency_cycles,8
-codec_slice,cell_area_um2,8813.23
-codec_slice,core_area_um2,23245.9
-codec_slice,die_area_um2,23922.9
+codec_slice,cell_area_um2,8261.52
+codec_slice,core_area_um2,22156.5
+codec_slice,die_area_um2,22817.6
 codec_slice,excepted_endpoints,0
 codec_slice,exceptions,3
-codec_slice,hold_slack_ns,0.009914
+codec_slice,hold_slack_ns,0.011161
 codec_slice,period_ns,0.9434
-codec_slice,power_mw,47.3537
-codec_slice,setup_slack_ns,0.008418
-codec_slice,synth_cells,49837
-codec_slice,timed_endpoints,95148
-codec_slice,wire_length_um,430488
+codec_slice,power_mw,45.3624
+codec_slice,setup_slack_ns,0.011446
+codec_slice,synth_cells,44425
+codec_slice,timed_endpoints,95506
+codec_slice,wire_length_um,401219
 depth_codec,bench_bist_run_ns,2700
 depth_codec,bench_cycles,3038
 depth_codec,bench_encode_cycles_per_tile,8
