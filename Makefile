@@ -217,8 +217,8 @@ path-reports: $(PATH_REPORTS)
 		python3 scripts/path_summary.py $$report || exit 1; done
 
 # Tables of the test and integration notes, generated from the routed layouts and the scan checks
-DOC_TOP_RUN ?= r23 (signed off in so7)
-DOC_SLICE_RUN ?= r21 (signed off in so5)
+DOC_TOP_RUN ?= r28 (signed off in so10)
+DOC_SLICE_RUN ?= r26 (signed off in so9)
 .PHONY: doc-tables
 doc-tables:
 	python3 scripts/pin_map.py --run "$(DOC_TOP_RUN)" -o doc/generated/pin_map.rst $(TOP_BUILD)/10_eco.def
