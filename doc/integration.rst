@@ -12,9 +12,9 @@ and what the block hands over. Ports, registers and ordering rules are in the
 *Depth codec specification*.
 
 Unless a table names its own layout, the figures come from the routed slice
-of run r21 and the routed top of run r23, signed off in runs so5 and so6,
+of run r26 and the routed top of run r28, signed off in runs so9 and so10,
 both ending in ``SIGNOFF PASS``, and from the flat timing of both
-(``make flat-timing`` on r21 and r23).
+(``make flat-timing`` on r26 and r28).
 
 Die and pins
 ------------
@@ -52,14 +52,14 @@ directly. Bumps sit on a 50 um grid at (25 + 50i, 25 + 50j) um from the
 southwest corner, VDD where i + j is even and VSS where it is odd, which gives
 50 VDD and 49 VSS bumps. The M9 pitch is an eighth of the bump pitch, so each
 16 um pad covers two or three straps of its own net. The drop analysis of the
-top (so7) fed every such strap at 2 um steps along the pad, 1,200 points on
-VDD and 1,176 on VSS, so a bump plan off this grid needs a new analysis.
+top (so10) fed every such strap at 2 um steps along the pad, so a bump plan
+off this grid needs a new analysis.
 Below M9, M8 straps of 2 um every 6 um cross the slices and meet their M7
 supply pins wherever they cross.
 
 The power below is that of the workload, the flush of full dirty caches of
 two-plane tiles on all eight slices at once, at TT over the testbench's
-window from 1,728.05 to 1,993.03 ns. Both figures are estimates, because the
+window from 1,728.05 to 2,235.38 ns. Both figures are estimates, because the
 SRAMs count with the power of their typical views and 6 mW per 256x128 and
 3 mW per 256x64 macro, and the activity comes from a simulation without cell
 delays, which leaves out glitches.
@@ -67,9 +67,9 @@ delays, which leaves out glitches.
 ==========================  ==========  ===============================  ====
 level                       power       of which                         run
 ==========================  ==========  ===============================  ====
-one slice                   47.35 mW    24.3 mW in its three SRAMs       so5
-unit                        399.8 mW    378.8 mW in the eight slices,    so7
-                                        6.1 mW in the top's clock tree
+one slice                   45.36 mW    24.9 mW in its three SRAMs       so9
+unit                        384.4 mW    362.9 mW in the eight slices,    so10
+                                        8.0 mW in the top's clock tree
 ==========================  ==========  ===============================  ====
 
 The drop limit of 3% per rail at 1.25 times the workload's power is shared
@@ -82,9 +82,9 @@ levels' worst drops of each rail, scale the sum by 1.25 and hold it to 3%.
 =====================================  ========  ================  ================  =========
 drop, static, workload power           limit     VDD               VSS               run
 =====================================  ========  ================  ================  =========
-slice, M7 pins to cells                0.6%      0.241% (1.69 mV)  0.216% (1.51 mV)  so5
-top, bumps to slice pins and cells     1.8%      0.678% (4.74 mV)  0.708% (4.96 mV)  so7
-unit, sum of both x 1.25               3%        1.149%            1.155%            so5, so7
+slice, M7 pins to cells                0.6%      0.236% (1.65 mV)  0.225% (1.57 mV)  so9
+top, bumps to slice pins and cells     1.8%      0.654% (4.58 mV)  0.662% (4.63 mV)  so10
+unit, sum of both x 1.25               3%        1.112%            1.108%            so9, so10
 =====================================  ========  ================  ================  =========
 
 Clocks
@@ -100,23 +100,23 @@ register of the unit at every corner.
 =======================================  ===============  ===============  =============
 clock arrival, ps from the pin           SS               FF               run
 =======================================  ===============  ===============  =============
-slice clock pins                         238.1 to 248.2   164.9 to 175.9   r23
-every core register of the unit          423.4 to 452.1   280.8 to 314.2   flat, r21+r23
-skew over those registers                28.6             33.4             flat, r21+r23
-top's ``core_clk`` registers, mean       460.9            321.4            so7
-top's ``axil_clk`` registers, mean       448.0            305.0            so7
+slice clock pins                         226.1 to 261.7   161.0 to 197.5   r28
+every core register of the unit          402.7 to 469.4   277.9 to 339.9   flat, r26+r28
+skew over those registers                66.7             62.0             flat, r26+r28
+top's ``core_clk`` registers, mean       435.7            310.3            so10
+top's ``axil_clk`` registers, mean       425.6            300.0            so10
 =======================================  ===============  ===============  =============
 
-The flat timing and sign-off extract and derate the wires in their own ways,
-and sign-off puts the top's registers about 25 ps later at SS than the flat
-timing does. The port budgets follow sign-off's figures.
+The flat timing and sign-off read the same extraction. The east column of
+slices is reached about 30 ps after the others, which sets most of the
+unit's skew. The port budgets follow sign-off's figures.
 
 The port budgets below are counted from the mean arrival at the top's
-registers, and sign-off found every ``core_clk`` port register within 14.6 ps
-of that mean at SS (so7, limit 5% of the period). The render backend, the
+registers, and sign-off found every ``core_clk`` port register within 22.3 ps
+of that mean (so10, limit 5% of the period). The render backend, the
 memory fabric and the AXI4-Lite master should therefore clock their registers
 on these ports with the same insertion delay from the ``core_clk`` pin,
-460.9 ps at SS and 321.4 ps at FF. A GPU register clocked later than the
+435.7 ps at SS and 310.3 ps at FF. A GPU register clocked later than the
 mean loses the difference on paths into the unit and gains it on paths out of
 it, and hold works the other way round.
 

@@ -453,7 +453,7 @@ a scan flop, and the tree and repair add about 12%, so at 54% utilization
 the core is (3,511 + 1.12 x 8,034) / 0.54 = 23,170 um2. As a 1:1.5 rectangle
 on the site and row grid this is a core of 124.416 by 186.840 um and a die of
 126.576 by 189.000 um, whose height also keeps a mirrored copy's M4 pins on
-the top's tracks. The routed slice fills 53.4% of its core.
+the top's tracks. The routed eight-lane slice filled 53.4% of its core.
 
 The lane count is the slice's sizing parameter, and it was set by a trial
 synthesis of both counts with the same script and settings at the slow
@@ -586,8 +586,9 @@ part and 200 ps for the slice's at the slow corner, against a cap of 590 ps on
 the insertion delay and 100 ps on the skew over every core register of the
 unit, slices included, at every corner. Both trees use strong SLVT buffers:
 with LVT buffers the top's tree put the slices' registers at up to 612 ps. As
-routed, each slice pin is reached at 241 to 253 ps at SS, the slice adds
-about 200 ps, and the top's registers sit at 419 to 438 ps.
+routed in release 1.1 (runs r26 and r28), each slice pin is reached at 226
+to 262 ps at SS, the east column last, the slice adds about 190 ps, and the
+top's registers sit at 424 to 446 ps.
 
 Budgets
 -------

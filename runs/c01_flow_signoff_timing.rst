@@ -54,7 +54,21 @@ rules (``flow/rcx_extract.tcl``, called by ``extract_routed`` in
 hand-off SDC, the slice's timing views and the flat timing. On the flow's DEF
 it writes the same SPEF as sign-off, apart from the header. Repeated on r24
 and r25 with the fix, the kindest endpoint was +0.5, +0.2, +0.5 and +0.3 ps.
-The figures of the release's own layouts are in the release record.
+On the release's own layouts, r26 and r28, against their sign-off runs so9
+and so10 (``make compare-timing``):
+
+============================  =========  ===============  ======  =======  =======
+run                           endpoints  worst, flow /    median  kindest  over +5
+                                         sign-off (ps)    (ps)    (ps)
+============================  =========  ===============  ======  =======  =======
+slice, func, SS, setup        21,314     11.3 / 11.4      -0.0    +0.3     0
+slice, shift, FF, hold        31,564     11.2 / 11.2      +0.0    +0.5     0
+top, func, SS, setup          23,149     26.0 / 32.1      -0.0    +1.2     0
+top, shift, FF, hold          31,587     9.8 / 10.1       +0.0    +0.5     0
+============================  =========  ===============  ======  =======  =======
+
+At both levels the flow's slack is now no kinder than sign-off's by more than
+1.2 ps on any endpoint.
 
 What stays apart, all of it pessimistic in the flow:
 

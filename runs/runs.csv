@@ -42,3 +42,4 @@ r26,codec_slice,four-lane slice RTL,10_eco,11.3,0.0,11.2,0,0,11847,r24 with the 
 r27,depth_codec,top RTL with CONFIG on the r26 slice views,10_eco,7.5,0.0,10.1,0,0,190039,sign-off extraction; ECO 1 round: 3577 hold buffers and 363 resized; core_clk +29.9; flat timing -13.2 ps on slice 7's scan outputs
 r28,depth_codec,top RTL with CONFIG on the r26 slice views,10_eco,26.2,0.0,10.1,0,0,190039,r27 with the ECO's setup aim at 25 ps: 2 more buffers and 7 more resized; flat timing passes (scan outputs +11.4)
 so9,codec_slice,routed slice of r26,sign-off,11.4,0.0,11.2,0,0,8261.5,whole run SIGNOFF PASS (29 passed) and recorded; 45.4 mW; die 22818 um2
+so10,depth_codec,routed top of r28,sign-off,32.1,0.0,10.1,0,0,7413.4,whole run SIGNOFF PASS (29 passed) and recorded; 384.4 mW; drop 0.65 % VDD and 0.66 % VSS; die 240310 um2; control mutants 17 of 20 (new survivor in the tile packer)
