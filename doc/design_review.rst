@@ -247,6 +247,41 @@ bench BENCH_LANES=8``, and ``make function-lanes8`` with the configuration
      - run t01: both counts synthesized with the same settings, the
        four-lane slice placed, with its worst and recurrence paths
 
+Four-lane layout review
+-----------------------
+
+The four-lane layouts of release 1.1 showed two faults in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan gives each slice port 25% of the period from the registers'
+       mean clock arrival, but the response queue's head clock gate takes
+       its enable from ``xb_rsp_ready`` through one gate while the tree
+       clocks it about 100 ps ahead of the registers. The routed slice
+       missed that enable by 1.3 ps.
+     - minor
+     - A delay buffer ahead of the gate's clock pin moves the gate and its
+       branch about 12 ps later.
+     - run r24 (+11.7 ps after routing); sign-off so9
+   * - P2
+     - The plan counts the top's scan-port budget from the mean arrival at
+       the top's registers, while flat timing counts it from the unit's,
+       about 10 ps earlier, and the tree reaches the east column of slices
+       30 ps after the others. Slice 7's scan outputs met the budget at
+       +1.1 ps in the top's timing and missed it by 13.2 ps in flat timing
+       (run r27).
+     - minor
+     - The top's ECO aims at 25 ps of setup, past both references.
+     - flat timing of r28 (+11.4 ps); sign-off so10
+
 Protocol models
 ---------------
 
