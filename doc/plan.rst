@@ -468,7 +468,7 @@ that much. Four lanes save 5,412 cells (10.9%), every testbench run passes at
 16 cycles a tile (64 / 4), and the four-lane slice placed on its own outline
 has +23.8 ps at the slow corner, 2.5% of the period, with +89.2 ps on its
 row recurrence. Four lanes are therefore the slice's lane count, and both
-levels are laid out with them (runs r24 and r25). Eight lanes remain a build
+levels are laid out with them (runs r26 and r28). Eight lanes remain a build
 option, which is tested on the RTL alone.
 
 With four lanes the standard cells take 7,506 um2 as scanned, so the core is
@@ -565,9 +565,9 @@ repair buffers on the long wires of a 551 um die and its hold buffers.
 =========  ========  ===========  ========  ========  ===============
 level      estimate  synthesized  placed    routed    layout run
 =========  ========  ===========  ========  ========  ===============
-slice      26,000    44,428       48,971    52,435    r24
-top        13,000    25,936       39,689    51,611    r25
-unit       221,000   381,360      431,457   471,091   r24 and r25
+slice      26,000    44,428       48,971    52,435    r26
+top        13,000    25,936       39,689    51,613    r28
+unit       221,000   381,360      431,457   471,093   r26 and r28
 =========  ========  ===========  ========  ========  ===============
 
 The unit is eight slices and the top. Counts are of standard cells without
