@@ -43,3 +43,4 @@ r27,depth_codec,top RTL with CONFIG on the r26 slice views,10_eco,7.5,0.0,10.1,0
 r28,depth_codec,top RTL with CONFIG on the r26 slice views,10_eco,26.2,0.0,10.1,0,0,190039,r27 with the ECO's setup aim at 25 ps: 2 more buffers and 7 more resized; flat timing passes (scan outputs +11.4)
 so9,codec_slice,routed slice of r26,sign-off,11.4,0.0,11.2,0,0,8261.5,whole run SIGNOFF PASS (29 passed) and recorded; 45.4 mW; die 22818 um2
 so10,depth_codec,routed top of r28,sign-off,32.1,0.0,10.1,0,0,7413.4,whole run SIGNOFF PASS (29 passed) and recorded; 384.4 mW; drop 0.65 % VDD and 0.66 % VSS; die 240310 um2; control mutants 17 of 20 (new survivor in the tile packer)
+rel11,both levels,commit 01ea3c3 then 3b84ce8 in a clean clone with an empty build,sign-off and own checks,32.1,0.0,10.1,0,0,7413.4,make signoff exit 0 in 153 minutes at SIGNOFF_FULL_JOBS=8; both SIGNOFF PASS (30 each); netlists and routed DEFs byte for byte equal to so9 and so10; every main figure equal
