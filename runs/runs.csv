@@ -51,3 +51,4 @@ so12,depth_codec,routed top of r30 with the slice GDS of so9,sign-off,60.4,0.0,1
 c02,depth_codec,routed top of r30 against so11,compare-timing,48.6,0.0,12.7,0,0,7217.8,flow's own constraints against func: kindest +0.9 ps at SS and +0.3 ps at FF; on r28 the outputs' hold had read up to 26 ps short of sign-off
 rel12,both levels,commit c7f2f77 then 0797b3e in a clean clone with an empty build,sign-off,,,,,,,stopped in the top's DRC after 123 minutes; netlists and routed DEFs byte for byte; slice SIGNOFF PASS (30)
 rel12b,both levels,commit 1aff467 in a clean clone with an empty build,sign-off,60.4,0.0,12.7,0,0,7217.8,make signoff whole in 95 minutes at 14 jobs: slice and top SIGNOFF PASS (30 each; record passed); netlists and DEFs byte for byte and GDS equal in content; own checks pass; every README figure matched
+e12,depth_codec,synthesized top of f17587d with the scan ports at 0 ps outside in func capture and bist,early sign-off,,,,,,,sdc 33 of 39: the six scan-port budget items fail as written (max above 0) on sign-off 1.6d; the modes keep 1 ps
