@@ -81,6 +81,10 @@ set_clock_latency 0 [all_clocks]
 set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The metal revision's tie cells stay in pairs, the one that drives nothing too
+set ties [get_cells -hierarchical -quiet *u_revision*u_tie_*]
+if {[llength $ties]} { set_dont_touch $ties }
+
 # Nets whose driver must stay a gate of its own, such as a test bypass that case analysis has to cut
 foreach net [dict get $settings keep_net] {
     set_dont_touch [get_nets $net]

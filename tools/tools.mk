@@ -55,14 +55,25 @@ $(SLICE_SYNTH_DIR)/codec_slice.v: tools/synth.tcl designs/codec_slice.json $(SLI
   $(wildcard constraints/codec_slice/*.sdc) | build
 	$(call slice_synth,$(@D),$(SLICE_FILES),)
 
-$(TOP_NETLIST): tools/synth.tcl designs/depth_codec.json $(TOP_FILES) $(wildcard constraints/depth_codec/*.sdc) $(SLICE_LIB_USED) | build
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	printf '%s\n' $(TOP_FILES) > $(@D)/files.f
-	$(SYNTH_EXE) --run-record $(@D)/run.json tools/synth.tcl top=depth_codec out=$(@D) files=$(@D)/files.f \
+# $(1) folder, $(2) sources
+define top_synth
+	rm -rf $(1)
+	mkdir -p $(1)
+	printf '%s\n' $(2) > $(1)/files.f
+	$(SYNTH_EXE) --run-record $(1)/run.json tools/synth.tcl top=depth_codec out=$(1) files=$(1)/files.f \
 		sdc=constraints/depth_codec/func.sdc threads=$(SYNTH_THREADS) blackbox=codec_slice \
-		$(addprefix macro_lib=,$(SLICE_LIB_USED)) 2> $(@D)/synth.log
-	grep -h 'FLOW-040\|PROOF-001' $(@D)/synth.log
+		$(addprefix macro_lib=,$(SLICE_LIB_USED)) 2> $(1)/synth.log
+	grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
+endef
+
+$(TOP_NETLIST): tools/synth.tcl designs/depth_codec.json $(TOP_FILES) $(wildcard constraints/depth_codec/*.sdc) $(SLICE_LIB_USED) | build
+	$(call top_synth,$(@D),$(TOP_FILES))
+
+# The patched RTL of the metal ECO through the same script, the reference of the ECO's equivalence
+ECO_SYNTH_DIR := build/eco/synth_depth_codec
+$(ECO_SYNTH_DIR)/depth_codec.v: tools/synth.tcl build/eco/src/designs/depth_codec.json \
+  $(wildcard constraints/depth_codec/*.sdc) $(SLICE_LIB_USED)
+	$(call top_synth,$(@D),$(ECO_SOURCES))
 
 # Equivalence against the RTL. eqcheck takes no path through a link, so it runs in the real build folder,
 # with its inputs one folder below.
@@ -243,3 +254,11 @@ mutant-equiv-bad: $(MUTANT_DIR)/rtl/step_sum/tile_packer.sv $(MUTANT_INPUTS)
 	$(call mutant_job,step_sum_forward,rtl/slice/tile_packer.sv,$<,A B,original_step mutant_step,1)
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(MUTANT_ROOT)/step_sum_forward/equiv.log
 	test -s $(MUTANT_ROOT)/step_sum_forward/trace.vcd
+
+# The metal ECO's top against the patched RTL, with scan held off and the scan outputs left out
+ECO_EQUIV_NETLIST ?= build/depth_codec_eco/final.v
+ECO_SOURCES = $(call design_files,build/eco/src/designs/depth_codec.json)
+.PHONY: equiv-eco
+equiv-eco: eco-src
+	test -f $(ECO_EQUIV_NETLIST)
+	$(call equiv_run,depth_codec,$(ECO_EQUIV_NETLIST),,tools/eqcheck/depth_codec_scan.yaml,equiv_depth_codec_eco,scan_out,$(ECO_SOURCES))
