@@ -43,8 +43,11 @@
       "rtl/common/reset_sync.sv",
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_bypass.sv",
+      "rtl/common/metal_revision.sv",
       "tb/cells/INVx1_ASAP7_75t_R.sv",
       "tb/cells/AO22x1_ASAP7_75t_R.sv",
+      "tb/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "tb/cells/TIELOx1_ASAP7_75t_R.sv",
       "rtl/top/axil_regs.sv",
       "rtl/top/bist_sync.sv",
       "rtl/top/clock_reset.sv",

@@ -5,6 +5,7 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/reset_bypass.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/common/metal_revision.sv",
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/slice/codec_slice.sv",

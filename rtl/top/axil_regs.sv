@@ -58,6 +58,7 @@ module axil_regs #(
   logic [5:0]  write_word;
   logic [31:0] write_value;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   assign bresp = 2'b00;
   assign rresp = 2'b00;
@@ -139,10 +140,14 @@ module axil_regs #(
     end
   end
 
+  metal_revision u_revision (
+    .revision (revision)
+  );
+
   // read channel
   always_comb begin
     case (araddr[7:2])
-      ID_WORD:       read_value = 32'h0DC0_0100;
+      ID_WORD:       read_value = {24'h0DC0_01, revision};
       CONTROL:       read_value = {31'd0, enable};
       DEPTH_BASE:    read_value = {depth_base, 8'd0};
       MODE_BASE:     read_value = {mode_base, 4'd0};
