@@ -108,6 +108,13 @@ if {[info exists clock_gate_delays]} {
 }
 detailed_placement
 
+# Spare flip-flops are kept once the tree has reached them.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The port budgets count from the tree's mean arrival once it is built, so
 # the constraints are read again before repair.
 set ::clock_tree_built 1

@@ -70,6 +70,17 @@ set scan_enable scan_en
 set chain_base 0
 set max_chain_spread 0.03
 
+# spare cells
+# Fine bins of 18.9 um put every core-clock register within about 14 um of a
+# group, and coarse bins of four times that cover the rest of the logic.
+set spare_pitch 18.9
+set spare_coarse_pitch 75.6
+set spare_coarse_cells 20
+set spare_gates {NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 INVx1 AOI22x1 OAI22x1 XOR2x1 BUFx2}
+set spare_gate_names {nand2 nor2 and2 or2 inv_0 inv_1 aoi22 oai22 xor2 buf}
+set spare_flop DFFHQNx1
+set spare_flop_clocks {core_clk}
+
 # placement; ports keep a buffer each, clock inputs aside
 set port_buffer BUFx3_ASAP7_75t_SL
 set clock_ports {core_clk}

@@ -62,10 +62,18 @@ for {set bit 128} {$bit < 136} {incr bit} {
   lappend top_scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 lappend pin_sides right {M4 M6} {dt0_* dt1_*}
-lappend pin_sides left {M4 M6} [concat {axil_* jtag_* clk_div_phase core_rst_n axil_rst_n scan_en} $top_scan_ports]
+lappend pin_sides left {M4 M6} [concat {jtag_* clk_div_phase core_rst_n scan_en} $top_scan_ports]
+# The AXI4-Lite pins face the register file at the west end of the strip,
+# side by side. Unread pins would otherwise go to the ends of the region.
+set strip_south [expr {$core_margin + $edge_room + $slice_height}]
+lappend pin_sides [format "left:%.2f-%.2f" $strip_south [expr {$strip_south + $strip}]] {M4 M6} {axil_*}
+set pin_groups {{axil_*}}
 lappend pin_sides left:0-10 {M4 M6} {core_clk}
 set clock_port core_clk
 set channels 1
+
+# the metal revision's tie pairs, kept from the floorplan on
+set keep_cells {*u_revision*u_tie_*}
 
 # power grid: the mesh on M8 and M9 feeds the slices' M7 straps
 # M9 is 0.4 ohm a square at sign-off, and straps of 1.6 um every 25 um
@@ -96,6 +104,17 @@ set clock_groups {axil_clk *u_axil_gate*}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_enable scan_en
 set max_chain_spread 0.03
+
+# spare cells
+# Fine bins of 18.9 um put every core-clock register within about 14 um of a
+# group, and coarse bins of four times that cover the rest of the logic.
+set spare_pitch 18.9
+set spare_coarse_pitch 75.6
+set spare_coarse_cells 20
+set spare_gates {NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 INVx1 AOI22x1 OAI22x1 XOR2x1 BUFx2}
+set spare_gate_names {nand2 nor2 and2 or2 inv_0 inv_1 aoi22 oai22 xor2 buf}
+set spare_flop DFFHQNx1
+set spare_flop_clocks {core_clk axil_clk}
 
 # placement; ports keep a buffer each, clock inputs aside
 set port_buffer BUFx3_ASAP7_75t_SL

@@ -8,6 +8,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # depend on the logic behind it.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+buffer_unread_inputs
 repair_design
 detailed_placement
 estimate_parasitics -placement

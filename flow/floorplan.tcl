@@ -7,6 +7,17 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# cells that no later stage may change
+if {[info exists keep_cells]} {
+  foreach pattern $keep_cells {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # area the core must hold: macros, and cells as scanned and grown
 set macro_area 0.0
 set cell_area 0.0
@@ -123,17 +134,34 @@ foreach place $macro_places {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_pin_halo -halo_width_y $macro_halo
 
-# pins by side
+# pins by side; a pin that a later entry names leaves the earlier one
+set pin_regions [dict create]
 foreach {edge layers patterns} $pin_sides {
-  set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
       if {[get_full_name $port] ne $clock_port || ![info exists clock_pin_from_north]} {
-        lappend names [get_full_name $port]
+        dict set pin_regions [get_full_name $port] $edge
       }
     }
   }
+}
+set region_pins [dict create]
+dict for {name edge} $pin_regions {
+  dict lappend region_pins $edge $name
+}
+dict for {edge names} $region_pins {
   set_io_pin_constraint -pin_names $names -region [expr {[string match *:* $edge] ? $edge : "$edge:*"}]
+}
+if {[info exists pin_groups]} {
+  foreach patterns $pin_groups {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+      }
+    }
+    set_io_pin_constraint -group -pin_names $names
+  }
 }
 if {[info exists clock_pin_from_north]} {
   lassign $clock_pin_from_north near far

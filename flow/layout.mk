@@ -8,7 +8,7 @@ TOP_BUILD     ?= build/depth_codec
 TOP_NETLIST   ?= build/synth_depth_codec/depth_codec.v
 TOP_SDC       ?= constraints/depth_codec/flow.sdc
 
-stages := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+stages := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 4_spare_cells 5_scan_stitch 6_detail_place \
           7_clock_tree 8_global_route 9_detail_route 10_eco
 
 slice_env = DESIGN=codec_slice BUILD_DIR=$(SLICE_BUILD) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) \
@@ -25,7 +25,7 @@ $(2)/$(3).odb: flow/$(subst $(firstword $(subst _, ,$(3)))_,,$(3)).tcl flow/load
 endef
 $(eval $(call stage_rule,codec_slice,$(SLICE_BUILD),1_floorplan,$(SLICE_NETLIST),slice))
 $(eval $(call stage_rule,depth_codec,$(TOP_BUILD),1_floorplan,$(TOP_NETLIST) $(SLICE_BUILD)/codec_slice.lef,top))
-$(foreach n,2 3 4 5 6 7 8 9 10, \
+$(foreach n,2 3 4 5 6 7 8 9 10 11, \
   $(eval $(call stage_rule,codec_slice,$(SLICE_BUILD),$(word $(n),$(stages)), \
     $(SLICE_BUILD)/$(word $(shell expr $(n) - 1),$(stages)).odb,slice)) \
   $(eval $(call stage_rule,depth_codec,$(TOP_BUILD),$(word $(n),$(stages)), \
@@ -65,13 +65,15 @@ define stream_gds
 endef
 
 # The top's wires end on the slice's pins, which the stream writes on the pin
-# datatype alone, so the slice's pins are drawn as metal too.
+# datatype alone, so the slice's pins are drawn as metal too. Both levels are
+# written again without the stream's dates.
 $(SLICE_BUILD)/codec_slice.gds: $(SLICE_BUILD)/10_eco.odb flow/pin_metal.py
 	$(call stream_gds,codec_slice,$(SLICE_BUILD),$(KIT_LEFS) $(SRAM_LEFS),$(KIT_CELL_GDS))
 	$(KLAYOUT) -zz -rd gds=$@ -r flow/pin_metal.py >> $(SLICE_BUILD)/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
 
-$(TOP_BUILD)/depth_codec.gds: $(TOP_BUILD)/10_eco.odb $(SLICE_BUILD)/codec_slice.gds
+$(TOP_BUILD)/depth_codec.gds: $(TOP_BUILD)/10_eco.odb $(SLICE_BUILD)/codec_slice.gds flow/gds_no_dates.py
 	$(call stream_gds,depth_codec,$(TOP_BUILD),$(KIT_LEFS) $(SLICE_BUILD)/codec_slice.lef,$(KIT_CELL_GDS) $(SLICE_BUILD)/codec_slice.gds)
+	$(KLAYOUT) -zz -rd gds=$@ -r flow/gds_no_dates.py >> $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 
 # the routed top from its GDS: M2 to M6, each in a colour of its own. The
 # slices' M7 supply straps would cover them.

@@ -113,6 +113,35 @@ proc clock_group {inst} {
   return unclocked
 }
 
+# An input that the logic does not read still gets a port buffer, kept and
+# with its output free, so that a later change can use the port.
+proc buffer_unread_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $::clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$bterm getName]]
+      $bterm connect $net
+    }
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master unread_port_buffer_$count]
+    [$buffer findITerm A] connect $net
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts "port buffers: [$bterm getName] is unread, kept buffer [$buffer getName]"
+    incr count
+  }
+}
+
 # Setup repair may take out a port's buffer or put an inverter in its place.
 # Each input port whose net meets anything but one buffer gets a new buffer.
 proc buffer_bare_inputs {} {

@@ -1,4 +1,4 @@
-# Pin shapes of a streamed layout drawn as metal too, so that wires of the level above meet them
+# Pin shapes of a streamed layout drawn as metal too, so that wires of the level above meet them; written without dates
 import pya
 
 layout = pya.Layout()
@@ -12,4 +12,6 @@ for index in layout.layer_indexes():
         drawn = layout.layer(info.layer, 0)
         top.shapes(drawn).insert(top.shapes(index))
 
-layout.write(gds)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)

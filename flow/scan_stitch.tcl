@@ -1,7 +1,7 @@
 # Scan stitch: chains by location, each ending in a lockup latch before its scan output
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/4_global_place.odb
+read_db $build/4_spare_cells.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
