@@ -16,6 +16,7 @@ include tools/reset_check.mk
 include tools/flat_timing.mk
 -include flow/layout.mk
 -include tb/bench.mk
+-include eco/eco.mk
 
 .PHONY: help model ci lock function early layout-check \
 	$(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -107,7 +108,7 @@ model-test:
 	python3 -m pytest -q model/tests
 
 CI_STEPS := lock model-test function function-lanes8 unit-encoder unit-slice equiv-slice-placed early \
-	layout-check reset-check
+	layout-check reset-check eco-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -140,12 +141,81 @@ signoff:
 	tail -n 1 build/signoff/depth_codec.log | grep -q '^SIGNOFF PASS'
 
 # The project's own checks of what sign-off does not judge
-own-checks: reset-check scan-check-top bist-check-top flat-timing unit-ir
+own-checks: reset-check scan-check-top bist-check-top flat-timing unit-ir spare-tables spare-check-bad
 	python3 scripts/check_cells.py
 	python3 scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/10_eco.def --settings flow/codec_slice.tcl
+	python3 scripts/check_floorplan.py --def $(SLICE_BUILD)/10_eco.def --settings flow/codec_slice.tcl \
+		--spares $(SLICE_BUILD)/10_eco.spares.tsv
 	python3 scripts/check_floorplan.py --def $(TOP_BUILD)/10_eco.def --settings flow/depth_codec.tcl \
-		--lef $(SLICE_BUILD)/codec_slice.lef
+		--lef $(SLICE_BUILD)/codec_slice.lef --spares $(TOP_BUILD)/10_eco.spares.tsv
+
+# Spare cells. A DEF holds no dont_touch flags, so the floorplan check reads them from a table of the
+# spare cells, unread port buffers and revision ties that the database gives. The routed levels' tables
+# are written when missing or older than the database, without making the layout.
+# $(1) slice or top, $(2) build folder, $(3) stage
+define spare_table
+	test -f $(2)/$(3).odb
+	if [ ! -f $(2)/$(3).spares.tsv ] || [ $(2)/$(3).odb -nt $(2)/$(3).spares.tsv ] \
+			|| [ flow/spare_report.tcl -nt $(2)/$(3).spares.tsv ]; then \
+		$($(1)_env) ODB=$(2)/$(3).odb OUT=$(2)/$(3).spares.tsv $(PNR) -exit flow/spare_report.tcl \
+			> $(2)/$(3).spares.log 2>&1 || { tail -20 $(2)/$(3).spares.log; rm -f $(2)/$(3).spares.tsv; exit 1; }; \
+	fi
+endef
+
+.PHONY: spare-tables spare-check-bad spare-cells-bad spare-scan-bad
+spare-tables:
+	$(call spare_table,slice,$(SLICE_BUILD),6_detail_place)
+	$(call spare_table,slice,$(SLICE_BUILD),10_eco)
+	$(call spare_table,top,$(TOP_BUILD),10_eco)
+
+# the placed stage that the floorplan check reads in CI and after placement
+$(SLICE_BUILD)/6_detail_place.spares.tsv: $(SLICE_BUILD)/6_detail_place.odb flow/spare_report.tcl
+	$(call spare_table,slice,$(SLICE_BUILD),6_detail_place)
+$(TOP_BUILD)/6_detail_place.spares.tsv: $(TOP_BUILD)/6_detail_place.odb flow/spare_report.tcl
+	$(call spare_table,top,$(TOP_BUILD),6_detail_place)
+layout-check slice-check: $(SLICE_BUILD)/6_detail_place.spares.tsv
+top-check: $(TOP_BUILD)/6_detail_place.spares.tsv
+
+# Failing cases: copies of each routed level's DEF and table with one fault each (tests/cases/spares),
+# a spare block for the cell check and a spare flop on a chain for the scan check. Each must fail with
+# its own message and no other rule.
+SPARE_BAD := build/checks/spares/bad
+SPARE_SLICE_CASES := retied missing_gate unkept far_register unread_port stale_table
+SPARE_TOP_CASES := edge_flop revision
+
+# $(1) case, $(2) level, $(3) build folder, $(4) further options
+define spare_bad_case
+	python3 tests/cases/spares/make_bad.py $(1) $(3)/10_eco.def $(3)/10_eco.spares.tsv $(SPARE_BAD)/$(1) \
+		--settings flow/$(2).tcl $(4)
+	! python3 scripts/check_floorplan.py --def $(SPARE_BAD)/$(1)/10_eco.def --settings flow/$(2).tcl $(4) \
+		> $(SPARE_BAD)/$(1)/check.log
+	grep -m 4 '^FAIL' $(SPARE_BAD)/$(1)/check.log
+	grep -qxFf $(SPARE_BAD)/$(1)/expected $(SPARE_BAD)/$(1)/check.log
+	diff <(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(SPARE_BAD)/$(1)/check.log | sort -u) $(SPARE_BAD)/$(1)/rules
+	rm -f $(SPARE_BAD)/$(1)/10_eco.def
+endef
+
+spare-bad-slice-%: spare-tables
+	$(call spare_bad_case,$*,codec_slice,$(SLICE_BUILD),)
+spare-bad-top-%: spare-tables
+	$(call spare_bad_case,$*,depth_codec,$(TOP_BUILD),--lef $(SLICE_BUILD)/codec_slice.lef)
+
+spare-cells-bad:
+	mkdir -p $(SPARE_BAD)
+	! python3 scripts/check_cells.py --def tests/cases/cells/spare_heavy.def > $(SPARE_BAD)/cells.log
+	grep 'spare cells' $(SPARE_BAD)/cells.log
+	grep -q 'spare cells 13 in 1 groups, .* 4.44% (limits 0.5% to 2.5%): FAIL' $(SPARE_BAD)/cells.log
+
+spare-scan-bad: check-netlist
+	mkdir -p $(SPARE_BAD)/scan
+	python3 tests/cases/spares/make_scan_spare.py $(SLICE_ROUTED_NETLIST) $(SPARE_BAD)/scan/spare_on_chain.v
+	! python3 scripts/scan_shift.py --netlist $(SPARE_BAD)/scan/spare_on_chain.v --wiring-only \
+		--out $(SPARE_BAD)/scan/run > $(SPARE_BAD)/scan/check.log 2>&1
+	grep '^FAIL' $(SPARE_BAD)/scan/check.log
+	grep -q '^FAIL slice: spare spare_[0-9]*_flop is on chain 2$$' $(SPARE_BAD)/scan/check.log
+
+spare-check-bad: $(addprefix spare-bad-slice-,$(SPARE_SLICE_CASES)) $(addprefix spare-bad-top-,$(SPARE_TOP_CASES)) \
+	spare-cells-bad spare-scan-bad
 
 # Static drop of the unit: both levels' worst drop per rail, added and scaled to 1.25 times the workload power
 LEVEL_REPORTS := build/signoff/codec_slice/report.json build/signoff/depth_codec/report.json

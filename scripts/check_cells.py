@@ -11,17 +11,20 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SLICE_DEF = "build/codec_slice/10_eco.def"
 TOP_DEFS = ["build/depth_codec/10_eco.def", "build/depth_codec/6_detail_place.def"]
 SLICE_LEF = "build/codec_slice/codec_slice.lef"
-BAD_CASE = "tests/cases/cells/bad_slice.def"
-BAD_EXPECTED = "tests/cases/cells/bad_slice.expected"
+BAD_CASES = ["tests/cases/cells/bad_slice", "tests/cases/cells/spare_heavy"]
 
 SLVT_LIMIT = 0.28
 HOLD_LIMIT = 0.10
+SPARE_SHARE = (0.005, 0.025)
 
 # Fill, decap and taps carry no logic, so they count neither as cells nor as cell area.
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP PRE", "ENDCAP POST"}
 
 # The timing repair names each hold buffer it inserts hold<N>.
 HOLD_NAME = re.compile(r"hold\d+$")
+
+# spare groups: gates, ties and a flop named spare_<group>_<part>
+SPARE_NAME = re.compile(r"spare_(\d+)_\w+$")
 
 
 class Failure(Exception):
@@ -86,7 +89,7 @@ def core_area(rows, units):
     return (x1 - x0) * (y1 - y0) / units ** 2
 
 
-def check(def_path, lef_paths, slvt_limit, hold_limit, figures=None):
+def check(def_path, lef_paths, slvt_limit, hold_limit, figures=None, spare_limits=SPARE_SHARE):
     """Prints the figures of one layout and returns the names of the budgets it misses."""
     kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef")
     kit_lefs = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*.lef")) + glob.glob(os.path.join(kit, "fakeram*.lef")))
@@ -134,6 +137,12 @@ def check(def_path, lef_paths, slvt_limit, hold_limit, figures=None):
     hold_area = sum(area(m) for m in hold.values())
     hold_share = hold_area / cell_area
 
+    # spare cells
+    spares = {n: m for n, m in counted.items() if SPARE_NAME.match(n)}
+    spare_groups = {SPARE_NAME.match(n).group(1) for n in spares}
+    spare_area = sum(area(m) for m in spares.values())
+    spare_share = spare_area / cell_area
+
     # utilization: standard cells, taps and macros over the core, and cells alone over the rows
     site_height = min(masters[m]["size"][1] for _, m in components if masters[m]["class"].startswith("CORE"))
     core = core_area(rows, units)
@@ -149,7 +158,7 @@ def check(def_path, lef_paths, slvt_limit, hold_limit, figures=None):
     print("  flavours: " + ", ".join(f"{k} {v}" for k, v in sorted(flavours.items())))
     if figures is not None:
         figures.update(cells=len(counted), slvt=flavours.get("SLVT", 0), cell_area=cell_area, hold_area=hold_area,
-                       blocks=[master for _, master in blocks])
+                       spares=len(spares), spare_area=spare_area, blocks=[master for _, master in blocks])
     failures = []
     verdict = "pass" if slvt_share <= slvt_limit else "FAIL"
     print(f"  SLVT share of cells {slvt_share:.1%} (limit {slvt_limit:.0%}): {verdict}")
@@ -162,6 +171,11 @@ def check(def_path, lef_paths, slvt_limit, hold_limit, figures=None):
         print(f"  hold instances that are no buffers: {' '.join(not_buffers)}")
     if verdict != "pass":
         failures.append("hold")
+    verdict = "pass" if spare_limits[0] <= spare_share <= spare_limits[1] else "FAIL"
+    print(f"  spare cells {len(spares)} in {len(spare_groups)} groups, {spare_area:.1f} of {cell_area:.1f} um2 of "
+          f"cell area, {spare_share:.2%} (limits {spare_limits[0]:.1%} to {spare_limits[1]:.1%}): {verdict}")
+    if verdict != "pass":
+        failures.append("spares")
     print(f"  utilization {utilization:.1%} of a {core:.1f} um2 core "
           f"(cells {cell_area:.1f}, taps {taps:.1f}, macros {block_area:.1f} um2); "
           f"cells and taps fill {row_utilization:.1%} of {free:.1f} um2 of rows")
@@ -185,7 +199,7 @@ def run(def_path, lef_paths, slvt_limit, hold_limit, figures=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", help="layout to check; without it the routed slice, "
-                        "the top if laid out, and the bad case")
+                        "the top if laid out, and the bad cases")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the layout")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT)
     parser.add_argument("--hold-limit", type=float, default=HOLD_LIMIT)
@@ -214,22 +228,24 @@ def main():
     if slice_figures and top_figures:
         copies = top_figures["blocks"].count("codec_slice")
         total = {key: top_figures[key] + copies * slice_figures[key]
-                 for key in ("cells", "slvt", "cell_area", "hold_area")}
+                 for key in ("cells", "slvt", "cell_area", "hold_area", "spares", "spare_area")}
         slvt_share = total["slvt"] / total["cells"]
         hold_share = total["hold_area"] / total["cell_area"]
         unit_ok = slvt_share <= args.slvt_limit and hold_share < args.hold_limit
         print(f"== unit: the top and {copies} slices")
         print(f"  {total['cells']} standard cells, SLVT share {slvt_share:.1%}, "
-              f"hold buffers {hold_share:.1%} of {total['cell_area']:.1f} um2 of cell area")
+              f"hold buffers {hold_share:.1%} of {total['cell_area']:.1f} um2 of cell area, "
+              f"{total['spares']} spare cells {total['spare_area'] / total['cell_area']:.2%} of it")
         results.append((f"unit of the top and {copies} slices", unit_ok))
 
-    # the bad case must miss both budgets and nothing else
-    print(f"== {BAD_CASE}")
-    found = set(run(BAD_CASE, [], args.slvt_limit, args.hold_limit))
-    expected = set(open(BAD_EXPECTED).read().split())
-    results.append((f"bad case flags {' '.join(sorted(expected))}", found == expected))
-    if found != expected:
-        print(f"bad case flagged {' '.join(sorted(found)) or 'nothing'}")
+    # each bad case must miss the budgets its file names and nothing else
+    for case in BAD_CASES:
+        print(f"== {case}.def")
+        found = set(run(case + ".def", [], args.slvt_limit, args.hold_limit))
+        expected = set(open(case + ".expected").read().split())
+        results.append((f"bad case {os.path.basename(case)} flags {' '.join(sorted(expected))}", found == expected))
+        if found != expected:
+            print(f"bad case flagged {' '.join(sorted(found)) or 'nothing'}")
 
     for name, ok in results:
         print(f"{'PASS' if ok else 'FAIL'} {name}")

@@ -18,6 +18,7 @@ INVERTERS = re.compile(r"(INV|CKINV)\w*_ASAP7")
 SCAN_FLOP = re.compile(r"SDF\w*_ASAP7")
 LOCKUP = re.compile(r"DLL\w*_ASAP7")
 SRAM = re.compile(r"fakeram_")
+SPARE = re.compile(r"spare_\d+_\w+$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 
 
@@ -122,6 +123,61 @@ def trace_chains(netlist, chains_count=16, block_chains=None):
     return chains, len(flops), problems
 
 
+def scan_nets(netlist, chains):
+    """Nets that the chains run on: scan ports, the scan inputs and outputs of their flops, lockups and
+    blocks, and the buffers and inverters between them."""
+    if not hasattr(netlist, "driver_of"):
+        netlist.driver_of = netlist.drivers(OUTPUT_PINS)
+    port = re.compile(r"scan_(in|out)\[\d+\]")
+    nets = {net for net in netlist.loads if port.fullmatch(net)}
+    for source, targets in netlist.assigns.items():
+        if port.fullmatch(source) or any(port.fullmatch(target) for target in targets):
+            nets.update([source] + targets)
+    for members, _ in chains:
+        for member in members:
+            if "/" not in member:
+                nets.update(netlist.pins[member].get(pin) for pin in ("SI", "QN"))
+    for name, master in netlist.masters.items():
+        if LOCKUP.match(master):
+            nets.update(netlist.pins[name].get(pin) for pin in ("D", "Q"))
+        elif master == "codec_slice":
+            nets.update(bit for pin in ("scan_in", "scan_out") for bit in netlist.bits(netlist.pins[name].get(pin, "")))
+    nets.discard(None)
+    nets.discard("")
+    pending = list(nets)
+    while pending:
+        driver = netlist.driver_of.get(pending.pop())
+        if driver and (BUFFERS.match(netlist.masters[driver]) or INVERTERS.match(netlist.masters[driver])):
+            net = netlist.pins[driver].get("A")
+            if net and net not in nets:
+                nets.add(net)
+                pending.append(net)
+    return nets
+
+
+def spare_problems(netlist, chains, level):
+    """Lists a level's spare flops by name; a spare that is a scan flop, is on a chain or has a pin on a
+    scan net is a failure."""
+    spares = sorted((name for name in netlist.masters if SPARE.match(name)),
+                    key=lambda name: (int(name.split("_")[1]), name))
+    flops = [name for name in spares if name.endswith("_flop")]
+    print(f"spare flops of the {level}: {len(flops)}" + (": " + " ".join(flops) if flops else ""))
+    chain_of = {member: index for index, (members, _) in enumerate(chains) for member in members}
+    nets = scan_nets(netlist, chains)
+    problems = []
+    for name in spares:
+        master = netlist.masters[name]
+        if SCAN_FLOP.match(master):
+            problems.append(f"{level}: spare {name} is a scan flop ({master})")
+        if name in chain_of:
+            problems.append(f"{level}: spare {name} is on chain {chain_of[name]}")
+        for pin, net in sorted(netlist.pins[name].items()):
+            for bit in netlist.bits(net):
+                if bit in nets:
+                    problems.append(f"{level}: spare {name} {pin} is on scan net {bit}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(LEVELS), default="codec_slice")
@@ -130,6 +186,8 @@ def main():
                              "default the layout's, else build/checks/netlist")
     parser.add_argument("--out", help="build folder")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run may take")
+    parser.add_argument("--wiring-only", action="store_true",
+                        help="trace the chains and check the spare cells, without the bench")
     parser.add_argument("--settle-periods", type=int,
                         help="core periods the bench waits from scan_en falling to the capture edge, "
                              "for the failing case; the bench still checks the test note's settle time")
@@ -163,6 +221,16 @@ def main():
     problems += wired_problems
     lengths = [len(members) for members, _ in wired]
     print(f"wired: {flop_count} scan flops, chains of {min(lengths)} to {max(lengths)}")
+
+    # spare cells stay off the chains
+    problems += spare_problems(netlists[0], wired, "top" if top else "slice")
+    if top:
+        problems += spare_problems(netlists[1], block_chains, "slice")
+    if args.wiring_only:
+        for problem in problems[:30]:
+            print(f"FAIL {problem}")
+        print(f"{paths[0]} (wiring only): {'FAIL' if problems else 'PASS'}")
+        return 1 if problems else 0
 
     # bench
     models = cell_models()

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes bad_slice.def, a small placed block that misses the SLVT and hold-buffer budgets."""
+"""Writes bad_slice.def, a small placed block that misses the SLVT and hold-buffer budgets and has no spare cells."""
 
 import os
 
