@@ -257,8 +257,17 @@ mutant-equiv-bad: $(MUTANT_DIR)/rtl/step_sum/tile_packer.sv $(MUTANT_INPUTS)
 
 # The metal ECO's top against the patched RTL, with scan held off and the scan outputs left out
 ECO_EQUIV_NETLIST ?= build/depth_codec_eco/final.v
+EQUIV_ECO_JOB ?= equiv_depth_codec_eco
 ECO_SOURCES = $(call design_files,build/eco/src/designs/depth_codec.json)
 .PHONY: equiv-eco
 equiv-eco: eco-src
 	test -f $(ECO_EQUIV_NETLIST)
-	$(call equiv_run,depth_codec,$(ECO_EQUIV_NETLIST),,tools/eqcheck/depth_codec_scan.yaml,equiv_depth_codec_eco,scan_out,$(ECO_SOURCES))
+	$(call equiv_run,depth_codec,$(ECO_EQUIV_NETLIST),,tools/eqcheck/depth_codec_scan.yaml,$(EQUIV_ECO_JOB),scan_out,$(ECO_SOURCES))
+
+# The base's routed top against the patched RTL: passes only on the answer that the two differ (exit 1)
+.PHONY: equiv-eco-bad
+equiv-eco-bad: eco-src
+	test -f $(TOP_BUILD)/10_eco.odb
+	$(call export_netlist,depth_codec,$(TOP_BUILD))
+	! $(MAKE) --no-print-directory equiv-eco ECO_EQUIV_NETLIST=$(CHECK_NETLISTS)/depth_codec.v EQUIV_ECO_JOB=equiv_depth_codec_eco_bad
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(realpath build)/equiv_depth_codec_eco_bad/equiv.log
