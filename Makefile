@@ -131,14 +131,19 @@ SIGNOFF_FULL_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory slice-gds slice-abstract
 	$(MAKE) --no-print-directory top-gds signoff/depth_codec_bumps.toml
+	$(MAKE) --no-print-directory eco-layout build/eco/synth_depth_codec/depth_codec.v
 	mkdir -p build/signoff
 	-signoff run signoff/codec_slice.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/codec_slice > build/signoff/codec_slice.log 2>&1; \
 		tail -n 1 build/signoff/codec_slice.log
 	-signoff run signoff/depth_codec.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/depth_codec > build/signoff/depth_codec.log 2>&1; \
 		tail -n 1 build/signoff/depth_codec.log
+	-signoff run signoff/depth_codec_eco.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/depth_codec_eco \
+		> build/signoff/depth_codec_eco.log 2>&1; tail -n 1 build/signoff/depth_codec_eco.log
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-own-checks
 	tail -n 1 build/signoff/codec_slice.log | grep -q '^SIGNOFF PASS'
 	tail -n 1 build/signoff/depth_codec.log | grep -q '^SIGNOFF PASS'
+	tail -n 1 build/signoff/depth_codec_eco.log | grep -q '^SIGNOFF PASS'
 
 # The project's own checks of what sign-off does not judge
 own-checks: reset-check scan-check-top bist-check-top flat-timing unit-ir spare-tables spare-check-bad
@@ -230,30 +235,37 @@ unit-ir-bad:
 	grep -q 'UNIT IR FAIL: .*no drop figure for VSS' build/checks/unit-ir-bad.log
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF of each corner, the SDC of every mode
-# and a manifest of sizes and SHA-256 sums
+# and a manifest of sizes and SHA-256 sums. The top is the metal ECO's routed top (eco/eco.mk), whose
+# netlist and wires come from its own flat extraction.
 HANDOFF := build/handoff
 MODES := func shift capture bist
 HANDOFF_SDCS := $(foreach level,codec_slice depth_codec,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
+HANDOFF_FLAT := $(ECO_CHECKS)/flat
 
-$(TOP_BUILD)/depth_codec.lef: flow/abstract.tcl $(TOP_BUILD)/10_eco.odb
-	$(top_env) STAGE=10_eco $(PNR) -exit $< > $(TOP_BUILD)/abstract.log 2>&1 \
-		|| { tail -30 $(TOP_BUILD)/abstract.log; exit 1; }
+$(ECO_BUILD)/depth_codec.lef: flow/abstract.tcl $(ECO_BUILD)/10_eco.odb
+	$(eco_env) STAGE=10_eco $(PNR) -exit $< > $(ECO_BUILD)/abstract.log 2>&1 \
+		|| { tail -30 $(ECO_BUILD)/abstract.log; exit 1; }
 
 $(HANDOFF)/sdc/codec_slice_%.sdc: constraints/codec_slice/%.sdc flow/handoff_sdc.tcl $(SLICE_BUILD)/10_eco.odb
 	mkdir -p $(dir $@)
 	$(slice_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-$(HANDOFF)/sdc/depth_codec_%.sdc: constraints/depth_codec/%.sdc flow/handoff_sdc.tcl $(TOP_BUILD)/10_eco.odb
+$(HANDOFF)/sdc/depth_codec_%.sdc: constraints/depth_codec/%.sdc flow/handoff_sdc.tcl $(ECO_BUILD)/10_eco.odb
 	mkdir -p $(dir $@)
-	$(top_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	$(eco_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-handoff: slice-gds top-gds slice-abstract flat-extract $(TOP_BUILD)/depth_codec.lef $(HANDOFF_SDCS)
+.PHONY: eco-flat-extract
+eco-flat-extract: $(ECO_BUILD)/10_eco.odb
+	$(MAKE) --no-print-directory TOP_BUILD=$(ECO_BUILD) FLAT_DIR=$(HANDOFF_FLAT) flat-extract
+
+handoff: slice-gds slice-abstract $(ECO_BUILD)/depth_codec.gds $(ECO_BUILD)/depth_codec.lef eco-flat-extract \
+  $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF)/codec_slice $(HANDOFF)/depth_codec
 	mkdir -p $(HANDOFF)/codec_slice $(HANDOFF)/depth_codec
 	cp $(SLICE_BUILD)/codec_slice.gds $(SLICE_BUILD)/codec_slice.lef $(SLICE_BUILD)/codec_slice_*.lib $(HANDOFF)/codec_slice/
-	cp $(TOP_BUILD)/depth_codec.gds $(TOP_BUILD)/depth_codec.lef $(HANDOFF)/depth_codec/
+	cp $(ECO_BUILD)/depth_codec.gds $(ECO_BUILD)/depth_codec.lef $(HANDOFF)/depth_codec/
 	for level in codec_slice depth_codec; do \
-		cp $(FLAT_DIR)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
-		for corner in slow typical fast; do cp $(FLAT_DIR)/$$level/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+		cp $(HANDOFF_FLAT)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
+		for corner in slow typical fast; do cp $(HANDOFF_FLAT)/$$level/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
 		for mode in $(MODES); do cp $(HANDOFF)/sdc/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
 	cd $(HANDOFF) && for file in $$(find codec_slice depth_codec -type f | sort); do \

@@ -1,11 +1,12 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -120,6 +120,13 @@
+@@ -120,6 +120,14 @@
                                              is held, the AXI4-Lite reset alone in mid-traffic
                                              with the base addresses surviving it, accesses in
                                              the first cycle after it
-+``+test=strobes``                           byte strobes: ``CONTROL``, ``DEPTH_BASE``,
++``+test=strobes``                           byte strobes, also run at the end of
++                                            ``+test=axil_reset``: ``CONTROL``, ``DEPTH_BASE``,
 +                                            ``MODE_BASE`` and ``COUNTER_SELECT`` written with
 +                                            each single strobe, none and all four, each over
 +                                            the complement of its pattern; ``COMMAND`` writes
@@ -15,11 +16,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+test=bist``                              TAP instructions, Pause states and scans that shift
                                              nothing, capture mode's
                                              reset bypass, the TAP reset in mid-traffic with
-@@ -279,6 +286,8 @@
+@@ -279,6 +287,8 @@
  register map, unlisted addresses, OKAY         ``axil_reset``
  responses held until ready, no second read or  ``axil_reset``
  write lost while a response waits
-+byte lanes by ``wstrb``, ``COMMAND`` only      ``strobes``
++byte lanes by ``wstrb``, ``COMMAND`` only      ``strobes``, ``axil_reset``
 +with ``wstrb[0]``, ``ID`` of the revision
  configuration reset by the core reset only,    ``core_reset``, ``axil_reset``
  writes in core reset without effect
@@ -238,10 +239,15 @@ diff -ruN a/tb/depth_codec_tb.sv b/tb/depth_codec_tb.sv
      u_jtag.instruction(IR_TEST_CTRL);
      u_jtag.shift_dr(2, 32'b00, value);
      reset_to_link_down(func_latency);
-@@ -1604,6 +1707,7 @@
+@@ -1603,7 +1706,11 @@
+       "ports":       test_ports();
        "evict":       test_evict();
        "core_reset":  test_core_reset();
-       "axil_reset":  test_axil_reset();
+-      "axil_reset":  test_axil_reset();
++      "axil_reset": begin
++        test_axil_reset();
++        test_strobes();
++      end
 +      "strobes":     test_strobes();
        "bist": begin
          test_bist();
