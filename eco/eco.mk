@@ -115,7 +115,8 @@ eco-held: $(ECO_BUILD)/10_eco.def
 	python3 flow/compare_def.py $(TOP_BUILD)/10_eco.def $(ECO_BUILD)/10_eco.def $(ECO_BUILD)/eco_nets.txt \
 		| tee $(ECO_CHECKS)/held.txt
 
-# Setup at SS and hold at FF of the changed registers, before and after
+# Setup at SS and hold at FF of the changed registers, before and after, and the changed nets' wiring
+# by layer
 eco-timing: $(ECO_BUILD)/10_eco.odb
 	mkdir -p $(ECO_CHECKS)
 	for side in base:$(TOP_BUILD) eco:$(ECO_BUILD); do \
@@ -124,6 +125,8 @@ eco-timing: $(ECO_BUILD)/10_eco.odb
 			> $(ECO_CHECKS)/$${side%%:*}_timing.log 2>&1 || { tail -20 $(ECO_CHECKS)/$${side%%:*}_timing.log; exit 1; }; \
 		cat $(ECO_CHECKS)/$${side%%:*}_timing.tsv; \
 	done
+	python3 flow/eco_wires.py $(TOP_BUILD)/10_eco.def $(ECO_BUILD)/10_eco.def $(ECO_BUILD)/eco_nets.txt \
+		| tee $(ECO_CHECKS)/wires.txt
 
 # The own checks on the ECO's routed top with the slices: held wires, equivalence to the patched RTL, the
 # changed registers' timing, flat timing in every mode with insertion and skew, scan shift and capture

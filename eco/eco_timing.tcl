@@ -1,4 +1,5 @@
-# Setup at SS and hold at FF of the registers that the ECO changes, on extracted wires, for the record
+# Setup at SS and hold at FF of the registers that the ECO changes, and the slew and load limits, on
+# extracted wires, for the record
 source [file join [file dirname [info script]] .. flow load.tcl]
 
 read_db $::env(ODB)
@@ -26,10 +27,11 @@ foreach {group pattern} {
     [expr {[get_property [lindex $setup 0] slack] * 1.0}] [expr {[get_property [lindex $hold 0] slack] * 1.0}] $start]
 }
 close $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT).electrical.rpt
 if {![llength [get_nets -quiet eco_wstrb_*]]} {
   exit
 }
-report_checks -through [get_nets -quiet eco_wstrb_*] -path_delay max -corner slow -group_path_count 4 -digits 1 \
+report_checks -through [get_nets -quiet eco_wstrb_*] -path_delay max -corner slow -group_path_count 4 -digits 1 -fields {slew cap fanout} \
   > $::env(OUT).strobe_setup.rpt
 report_checks -through [get_nets -quiet eco_wstrb_*] -path_delay min -corner fast -group_path_count 4 -digits 1 \
   > $::env(OUT).strobe_hold.rpt

@@ -235,6 +235,20 @@ foreach {register reset_in_select fields} $registers {
   }
   puts "metal eco: $register select [$select getName] from [[driver_of $select] getName], inverse [$inverse getName]"
 
+  # A select that spreads over several lanes reaches their gates through a
+  # spare buffer beside its driver. The driver is sized for the bits around
+  # it, and on its own it took the gates of four lanes to 364 ps of slew.
+  set lane_input $select
+  if {[dict size $lanes] > 1} {
+    set driver_pin {}
+    foreach iterm [[driver_of $select] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_pin $iterm
+      }
+    }
+    set lane_input [spare_gate buf [list $select] eco_[string tolower $register]_select [list $driver_pin]]
+  }
+
   foreach lane [lsort -integer [dict keys $lanes]] {
     set strobe [lindex $strobes $lane]
     set select_pins {}
@@ -258,14 +272,14 @@ foreach {register reset_in_select fields} $registers {
       set term [dict get $lane_terms $lane]
     }
     set name eco_[string tolower $register]_$lane
-    set lane_select [spare_gate and2 [list $select $term] ${name}_select $select_pins]
+    set lane_select [spare_gate and2 [list $lane_input $term] ${name}_select $select_pins]
     foreach iterm $select_pins {
       changed [$iterm getNet]
       $iterm disconnect
       $iterm connect $lane_select
     }
     if {[llength $inverse_pins]} {
-      set lane_inverse [spare_gate nand2 [list $select $term] ${name}_inverse $inverse_pins]
+      set lane_inverse [spare_gate nand2 [list $lane_input $term] ${name}_inverse $inverse_pins]
       foreach iterm $inverse_pins {
         changed [$iterm getNet]
         $iterm disconnect
@@ -311,7 +325,7 @@ foreach name [lsort [dict keys $changed_nets]] {
 close $list
 
 set out [open $build/eco_spares.tsv w]
-puts $out "net\tspare\tcell\tx_um\ty_um\tinputs\tloads"
+puts $out "net\tspare\tcell\tx_um\ty_um\tinputs\tnear_pins"
 foreach line $record {
   puts $out [join $line \t]
 }
