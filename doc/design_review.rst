@@ -285,6 +285,76 @@ The four-lane layouts of release 1.1 showed two faults in the plan.
        release 1.1 the ECO aimed at 25 ps of setup, past both references.
      - flat timing of r30 (+35.4 ps); sign-off so12
 
+Release 1.3 review
+------------------
+
+Release 1.3 adds spare cells at both levels, a kept buffer on every unread
+input and a metal revision in the ``ID`` register, and proves them with a
+metal ECO on the routed top (*Depth codec specification*, sections *Spare
+cells*, *Unread inputs*, *Metal revision* and *Metal ECO*). The review of
+that plan found the five cases below, and each fix is now in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The unread ``axil_wstrb[3:0]`` had no port buffer, and its pins lay
+       205 um south of the other AXI4-Lite pins. After the ECO each strobe
+       would drive its gates through a long wire beside the clock trunk with
+       no buffer, and no cell may be added.
+     - serious
+     - Every port is placed with its interface, and every unread input has
+       a kept port buffer.
+     - base pin map (``axil_wstrb`` among the AXI4-Lite pins); the ECO's
+       record (length and slew of the strobe nets); sign-off's electrical
+       check on the ECO
+   * - E2
+     - A spare flip-flop set dont_touch before the tree is built stops the
+       tree builder, and with it the clock stage of both levels.
+     - serious
+     - The gates and ties are kept from the spare stage on, the flip-flops
+       only once the tree is built.
+     - base clock stage at both levels; spare check (spare flops on the
+       clock)
+   * - E3
+     - A spare flip-flop in a group of the top's edge rows would hang on
+       186 um of channel wire from the strip. On a leaf of the register
+       tree its clock would slew about 65 ps (limit 60 ps), and behind a
+       leaf buffer of its own it would be clocked about 45 ps after the
+       strip's registers, which raises the unit's skew to about 65 ps.
+     - minor
+     - Flip-flops go only where core-clock registers lie, and none into the
+       edge rows.
+     - base flat timing; spare check (edge-row rule)
+   * - E4
+     - A reach of 30 um gives about 15 groups in the slice, 0.25% of its
+       cell area.
+     - minor
+     - A reach of about 15 um, about 1% of the cell area, with the count in
+       the specification.
+     - base cell check (spare count and share)
+   * - E5
+     - The ECO's router moves neighbouring nets and the clock trunk, which a
+       check of the base layers alone would not catch.
+     - minor
+     - Only the changed nets are routed and all others are held. The ECO's
+       frozen check also keeps the layers that the change does not need,
+       M7 to M9 and the vias between them.
+     - the ECO's frozen check; the held-wire comparison; the record of wire
+       changes by layer
+
+The review also corrected the plan on one point. It had said that a spare
+flip-flop is timed like the registers around it. With its D on the group's
+tie-low net and its output free, the flop begins and ends no timed path, so
+it is no timing endpoint and adds no unconstrained one.
+
 Protocol models
 ---------------
 

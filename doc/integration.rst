@@ -31,9 +31,13 @@ channel west of it. The depth-test ports of both requesters are mixed in one
 group on the east edge, level with the strip. The west edge carries the
 AXI4-Lite port, the TAP, both resets, ``clk_div_phase``, ``scan_en`` and the
 top's own eight chains, with ``core_clk`` at its south end. The pins of
-``axil_araddr[1:0]``, ``axil_awaddr[1:0]``, ``axil_wdata[3]`` and
-``axil_wstrb`` are not read, as the register map allows, and lie at the two
-ends of the west edge. They still need a driver.
+``axil_araddr[1:0]``, ``axil_awaddr[1:0]`` and ``axil_wdata[3]`` are not
+read, as the register map allows, and neither is ``axil_wstrb`` in metal
+revision 0x00. They still need a driver. The AXI4-Lite pins stand side by
+side facing the register file at the west end of the strip, 207.6 to
+217.0 um up the west edge in the base layout of release 1.3, and the unread
+pins lie among them, each on a kept buffer of its own. In release 1.2,
+``axil_wstrb`` lay in the southwest corner.
 
 The tables below are generated from the routed top by ``scripts/pin_map.py``
 and name the layout that they were read from.
@@ -256,6 +260,16 @@ this one, so a driver can take the flush time of a tile as 64 /
 ``CONFIG[3:0]`` cycles rather than assume a lane count. The register is defined in the
 *Depth codec interface*, section *AXI4-Lite registers*.
 
+The low byte of the ``ID`` register is the unit's metal revision. It reads
+0x00 in the base revision, which ignores the AXI4-Lite write strobes and
+updates the whole register on every write, and 0x01 in the revision that
+honours them, made by a change of metal alone on the same base layers. A
+driver that writes single bytes reads ``ID[7:0]`` first and, on revision
+0x00, writes whole registers instead (read, modify, write). The TAP's IDCODE
+is 0x10DC_0001 in both revisions, so only the register bus tells them apart.
+The byte lanes of each register are given in the *Depth codec interface*,
+section *Write strobes*.
+
 Test access
 -----------
 
@@ -299,6 +313,98 @@ The top therefore crosses a slice only on M8 and M9.
 The Liberty views of the slice (slow, typical and fast) are written without
 input drivers, which the caller adds. The SRAMs have only a typical view, so
 every path through them is an estimate and carries a further 10% derate.
+
+Spare cells and metal revision
+------------------------------
+
+Both levels carry spare cells for fixes made by a change of metal alone,
+and the top's ``ID[7:0]`` reads which metal revision a part is. Revision
+0x01 is the first such change. The design is in the *Depth codec
+specification*, sections *Spare cells*, *Unread inputs*, *Metal revision*
+and *Metal ECO*, and the figures below come from the base layouts of
+release 1.3 and the ECO of revision 0x01.
+
+The spares stand in groups among the logic, one in every 18.9 um bin that
+holds core-clock registers and one in every 75.6 um bin that holds 20 or
+more other cells but no such register. The cells of group ``n`` are named
+``spare_<n>_<part>`` and its tie-low net ``spare_<n>_low``, and each cell
+takes the threshold-voltage flavour of the logic around it. In the base, every input of a group but the flip-flop's
+clock is on the tie-low net, and every output is free. The table gives
+what is left for later changes. A slice's spares are inside the hardened
+slice, so a change that uses them is a change of the slice and of all its
+eight copies.
+
+============  ==================  ==========  ==========  ================
+cell          part                each slice  top, base   top, left after
+                                                          revision 0x01
+============  ==================  ==========  ==========  ================
+``TIELOx1``   ``tie_low``         58          91          91
+``NAND2x1``   ``nand2``           58          91          81
+``NOR2x1``    ``nor2``            58          91          91
+``AND2x2``    ``and2``            58          91          81
+``OR2x2``     ``or2``             58          91          87
+``INVx1``     ``inv_0``,          116         182         182
+              ``inv_1``
+``AOI22x1``   ``aoi22``           58          91          91
+``OAI22x1``   ``oai22``           58          91          91
+``XOR2x1``    ``xor2``            58          91          91
+``BUFx2``     ``buf``             58          91          89
+``TIEHIx1``   ``tie_high``        58          91          91
+``DFFHQNx1``  ``flop``            58          74          74
+all cells     \                   754         1,166       1,140
+============  ==================  ==========  ==========  ================
+
+The slice's groups are numbered 0 to 57, and each holds a flip-flop. The
+top's groups 0 to 73 hold a flip-flop, and groups 74 to 90 do not: the 14
+in the edge rows and three at the borders of the strip's west end.
+Revision 0x01 took the ``or2`` of groups 1 to 4, the ``buf`` of groups 2
+and 4, and the ``and2`` and ``nand2`` of groups 1 to 7, 10, 75 and 80, all
+near the register file. The
+tie-low cells of those groups still hold the inputs of their other cells.
+
+The kept port buffers of the unread inputs are spares too. Their outputs are
+free, except that revision 0x01 takes the strobes from those of
+``axil_wstrb``.
+
+===========  ==========================  ========================  ============
+level        buffer                      input                     output
+===========  ==========================  ========================  ============
+slice        ``unread_port_buffer_0``    ``test_mode``             free
+top          ``unread_port_buffer_0``    ``axil_araddr[0]``,       free
+             to ``_4``                   ``axil_araddr[1]``,
+                                         ``axil_awaddr[0]``,
+                                         ``axil_awaddr[1]``,
+                                         ``axil_wdata[3]``
+top          ``unread_port_buffer_5``    ``axil_wstrb[0]`` to      free in the
+             to ``_8``                   ``axil_wstrb[3]``         base, the
+                                                                   strobes in
+                                                                   0x01
+===========  ==========================  ========================  ============
+
+A later change must respect the following:
+
+* The spare cells, the tie-low nets and the port buffers are dont_touch. A
+  change clears the flag on a cell and on its tie-low net before it
+  reconnects them, and sets it again afterwards, so that later steps leave
+  them alone.
+* Only the inputs that a fix uses move off the tie-low net. Every other
+  input stays on it, so that no spare input floats.
+* The flip-flop's clock pin is already on ``core_clk``, so a fix needs no
+  clock wire. At the top this holds among the AXI4-Lite registers too, so a
+  spare flip-flop that stands in for an ``axil_clk`` register sees every
+  core edge. The flop has only an inverted output (``QN``), and a fix that
+  needs the true output takes a spare inverter.
+* A change routes only the nets that it changes and holds all others, as
+  in the *Depth codec specification*, section *Metal ECO*.
+
+Bit ``k`` of the metal revision has the tie pair
+``u_axil_regs.u_revision.g_bit[k].u_tie_high`` and
+``u_axil_regs.u_revision.g_bit[k].u_tie_low``. In the base every bit is
+wired to its tie-low cell, and revision 0x01 moves bit 0 to its tie-high
+cell. A later revision moves the bits whose value changes. The tie-high
+cells lie 229 to 233 um from the west edge, 150 to 175 um east of their
+tie-low cells beside the register file's read logic, so a moved bit takes a
+wire of about that length.
 
 Hand-off views
 --------------

@@ -128,14 +128,15 @@ that count, or it drains the old writes before it grants.
 AXI4-Lite registers
 -------------------
 
-The registers sit on ``axil_clk``. Every access is 32 bits wide, ``wstrb`` is
-ignored, and every response is OKAY. An address that is not listed reads as
-zero and ignores writes.
+The registers sit on ``axil_clk``. Every access is 32 bits wide and every
+response is OKAY. An address that is not listed reads as zero and ignores
+writes. Whether ``wstrb`` is honoured depends on the metal revision, as given
+under *Write strobes* below.
 
 ======  ==================  ====  ==========================================
 offset  name                type  fields
 ======  ==================  ====  ==========================================
-0x00    ``ID``              RO    0x0DC0_0100
+0x00    ``ID``              RO    [31:8] 0x0DC0_01, [7:0] metal revision
 0x04    ``CONTROL``         RW    [0] enable: slices accept depth traffic
 0x08    ``DEPTH_BASE``      RW    [31:8] base of the tile slots
 0x0C    ``MODE_BASE``       RW    [31:4] base of the mode table
@@ -183,6 +184,29 @@ A ``COMMAND`` write with both bits set flushes and then invalidates.
 ``STATUS[8]`` is high from the ``COMMAND`` write until every slice has
 finished, and the ports accept new transfers after it falls. A write to
 ``COMMAND`` while ``STATUS[8]`` is high is ignored.
+
+Write strobes
+~~~~~~~~~~~~~
+
+The unit has two metal revisions on the same base layers, and ``ID[7:0]``
+reads which one it is. Revision 0x00 (``ID`` = 0x0DC0_0100) ignores
+``wstrb``, so every write updates the whole register. Revision 0x01
+(``ID`` = 0x0DC0_0101) is made from it by a change of metal alone and honours
+the strobes. There a write updates only the fields in the byte lanes whose
+``wstrb`` bit is set, lane k being bits 8k+7 to 8k, and a ``COMMAND`` write
+with ``wstrb[0]`` low is ignored, so it starts no command. The strobes are
+taken with the write data, in the cycle in which the data is accepted. The
+fields of each lane are listed below.
+
+==================  ============  ============  ============  ============
+register            ``wstrb[0]``  ``wstrb[1]``  ``wstrb[2]``  ``wstrb[3]``
+==================  ============  ============  ============  ============
+``CONTROL``         [0]           \             \             \
+``DEPTH_BASE``      \             [15:8]        [23:16]       [31:24]
+``MODE_BASE``       [7:4]         [15:8]        [23:16]       [31:24]
+``COMMAND``         [1:0]         \             \             \
+``COUNTER_SELECT``  [2:0], [6:4]  \             \             \
+==================  ============  ============  ============  ============
 
 TAP
 ---

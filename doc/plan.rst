@@ -418,14 +418,14 @@ by ``set_max_delay``.
 Test
 ----
 
-Every flop except the TAP's, the reset synchronizers' and the clock phase
-register is a scan flop. Each slice has 10,186 flops, so its 16 chains hold
-about 637 flops each, stitched by placement and within 3% of one another in
-length, each ending in a lockup latch before its ``scan_out`` pin. The top
-has 8 chains of 1,057 or 1,058 flops. A lockup latch sits wherever a chain
-passes between the ``core_clk`` and ``axil_clk`` branches or crosses a
-partition edge. Clock gates are the kit's integrated clock gates,
-with their test enable on ``scan_en``.
+Every flop except the TAP's, the reset synchronizers', the clock phase
+register and the spare flip-flops is a scan flop. Each slice has 10,186
+flops, so its 16 chains hold about 637 flops each, stitched by placement and
+within 3% of one another in length, each ending in a lockup latch before
+its ``scan_out`` pin. The top has 8 chains of 1,057 or 1,058 flops. A
+lockup latch sits wherever a chain passes between the ``core_clk`` and
+``axil_clk`` branches or crosses a partition edge. Clock gates are the
+kit's integrated clock gates, with their test enable on ``scan_en``.
 
 The memory BIST runs March C- on every macro of the unit at once:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with
@@ -610,6 +610,123 @@ at SS and 31.0 ps at FF with an insertion delay of 483.1 ps. Run r29 records
 how the tree of release 1.1, built by the tree builder, reached the east
 column 30 ps late.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later fix can be made by a change
+of metal alone on the same base layers. They are placed by a stage of their
+own, ``4_spare_cells`` (``flow/spare_cells.tcl``), after global placement
+and before the chains are stitched, the cells are legalized and the tree is
+built. The stage bins the level's logic cells on a fine grid and puts a
+group of spares at the centre of the cells of every fine bin that holds
+core-clock registers (``core_clk``, and at the top also its gated branch
+``axil_clk``). These groups contain a flip-flop besides their gates. Logic
+away from the registers is covered by coarse bins of four fine bins a side,
+and a coarse bin with 20 or more logic cells and no such register gets a
+group without a flip-flop. At the top these are the 14 groups in the edge
+rows, among the port and hold buffers, and three at the north and south
+borders of the strip's west end.
+
+A fix should find a spare flip-flop within 15 um of every core-clock
+register, so that its new wires stay as short as a local net. On a square
+grid of pitch p no point lies farther than p / sqrt(2) from the nearest bin
+centre, so the pitch can be at most 15 x sqrt(2) = 21.2 um. A group stands
+at the centre of its bin's cells rather than at the centre of the bin, so
+the pitch keeps some room for that offset and is a whole number of rows::
+
+    p = 70 x 0.27 um = 18.9 um        p / sqrt(2) = 13.4 um
+
+The coarse bins are 4 x 18.9 = 75.6 um. The floorplan check measures the
+distance from every core-clock register to the nearest spare flip-flop and
+holds it to 15 um. The worst is 13.8 um in the slice and 14.6 um at the top.
+The reach sets the cost, because half the pitch gives four times the
+groups. A reach of 30 um would give about 15 groups in the slice, 0.25% of
+its cell area, where 15 um gives about 1%.
+
+A group contains the cells below. The gates and ties take the
+threshold-voltage flavour that is most common among the cells of their bin,
+and the flip-flop the one most common among its bin's registers, so that a
+spare has about the delay of the logic that it joins.
+
+=====================================  ========  =============================
+cell                                   a group   use
+=====================================  ========  =============================
+``TIELOx1``                            1         drives the tie-low net
+``NAND2x1``, ``NOR2x1``, ``AND2x2``,   1 each    two-input logic of either
+``OR2x2``                                        polarity
+``INVx1``                              2         inversion
+``AOI22x1``, ``OAI22x1``               1 each    a select between two inputs
+``XOR2x1``                             1         a compare or a change of
+                                                 polarity
+``BUFx2``                              1         a longer wire
+``TIEHIx1``                            1         a constant 1
+``DFFHQNx1``                           0 or 1    a register, where core-clock
+                                                 registers lie
+=====================================  ========  =============================
+
+Every input of group ``n`` but the flip-flop's clock is on the group's
+tie-low net ``spare_<n>_low``, and every output is free, the tie-high's
+too. The flip-flop's clock pin is on the level's core clock, so the tree
+takes it as a sink and a fix that uses it needs no clock wire. With its D
+tied, the flop begins and ends no timed path, so it is no timing endpoint
+and adds no unconstrained one. It is a plain flop without scan pins, since
+the scan flops are swapped in before the spare stage, and the chains, which
+are stitched through scan flops alone, never take it. The scan check lists
+the spare flops of both levels.
+
+The gates, the ties and the tie-low net are dont_touch from the spare stage
+on, so that repair, sizing and buffer removal leave them as they are. The
+flip-flop is kept only once the tree is built (``flow/clock_tree.tcl``),
+because the tree builder stops on a dont_touch sink. A flip-flop is placed
+only where core-clock registers lie, because one in the top's edge rows
+would hang at the end of a long channel wire from the strip (*Design
+review*, section *Release 1.3 review*, E2 and E3).
+
+=======================  ==========  ==========  ==========
+spare cells              slice       top         unit
+=======================  ==========  ==========  ==========
+groups                   58          91          555
+groups with a flip-flop  58          74          538
+cells                    754         1,166       7,198
+area                     78.6 um2    118.4 um2   747.2 um2
+cell area of the level   8,343 um2   7,322 um2   74,067 um2
+share of cell area       0.94%       1.62%       1.01%
+worst register reach     13.8 um     14.6 um     \
+=======================  ==========  ==========  ==========
+
+The unit is eight slices and the top. The top's share lies above 1%
+because its registers lie along the strip, 551 um long and 55 um tall,
+which takes three rows of groups over its whole length for less cell area
+than a slice holds.
+
+Unread inputs
+~~~~~~~~~~~~~
+
+Every input port that the logic does not read gets a kept port buffer
+(``BUFx3``, dont_touch, output free) at its pin in detailed placement, so
+that a fix can take the port from the buffer's output without adding a
+cell. The slice has one, for ``test_mode``. The top has nine, for
+``axil_araddr[1:0]``, ``axil_awaddr[1:0]``, ``axil_wdata[3]`` and
+``axil_wstrb[3:0]``.
+
+A port is of use to a fix only if it lies with its interface. The AXI4-Lite
+pins therefore form one pin group in the part of the west edge that faces
+the strip's west end, where the register file is, and the unread ones lie
+among the others. In the base layout of release 1.3 all of them lie 207.6
+to 217.0 um up the west edge. In release 1.2, ``axil_wstrb`` lay at 1.3 to
+1.5 um, in the southwest corner.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The low byte of the ``ID`` register is the unit's metal revision
+(*Depth codec interface*, section *AXI4-Lite registers*). Each of its eight
+bits has a ``TIEHIx1`` and a ``TIELOx1`` cell behind the wrapper
+``metal_revision`` and takes its value from one of them, so a change of
+metal alone sets the bit by moving its wire to the other cell. The tie pairs
+are kept dont_touch through synthesis and from the floorplan on. The base
+takes every bit from its tie-low cell, so ``ID`` reads 0x0DC0_0100.
+
 Budgets
 -------
 
@@ -692,6 +809,75 @@ In the slice, the clock gate at the head of the response queue
 through one gate, while the tree clocks it about 100 ps ahead of the
 registers. An SLVT ``BUFx2`` ahead of its clock pin delays the gate and its
 branch, which gives the port's path back the time it lacks.
+
+Metal ECO
+~~~~~~~~~
+
+A metal ECO changes the routed top by reconnecting spare and tie cells
+alone. No cell is added, removed, moved or resized, so the base layers stay
+as they are. Revision 0x01, which honours the AXI4-Lite write strobes
+(*Depth codec interface*, section *Write strobes*), is made in this way from
+the base's routed top (``eco/metal_eco.tcl``).
+
+The change is found in the netlist by query, because synthesis and repair
+give the gates new names in every run. Each register of the register file
+loads its bits through gates that read a select and its inverse. For every
+register the script follows each bit's D pin to its driver, past any
+buffers that repair added, and takes as the select the net that every
+driver reads and whose inverse some of them read. For each byte lane it
+then builds the lane's select as AND(select, term) and its inverse as
+NAND(select, term) from spare gates, and moves the lane's select and
+inverse pins onto them. The term is the lane's strobe. The select of
+``CONTROL``, ``DEPTH_BASE`` and ``MODE_BASE`` also holds the core reset
+that clears them, so their term is OR(strobe, reset), and a core reset
+still clears every lane. ``COUNTER_SELECT`` and ``COMMAND`` take the strobe
+alone. The strobes come from the free outputs of the kept port buffers of
+``axil_wstrb``, and bit 0 of the revision moves from its tie-low cell to its
+tie-high cell. Each gate is the nearest free spare of its kind to the pins
+that it drives.
+
+A select that spreads over several lanes, as those of ``DEPTH_BASE`` and
+``MODE_BASE`` do, reaches the lanes' gates through a spare buffer beside its
+driver, since the driver is sized for the bits around it.
+
+============  =====  ==============================================
+cell used     count  for
+============  =====  ==============================================
+``OR2x2``     4      the term of each lane
+``BUFx2``     2      the selects of ``DEPTH_BASE`` and ``MODE_BASE``
+``AND2x2``    10     the select of each register and lane
+``NAND2x1``   10     the inverse of each register and lane
+``TIEHIx1``   1      revision bit 0
+============  =====  ==============================================
+
+The 26 gates come from 10 groups near the register file. Only the 55 nets
+whose pins change lose their wires and are routed again. For that route
+every other net is made special (``flow/hold_route.tcl``), so the router
+takes its wiring as fixed, and the clock nets of wider rules get guard
+boxes that keep the new wires at the rules' spacing. A design rule check
+without the guards follows the route. The changed nets' wiring is then
+spliced into the edited design (``flow/splice_nets.py``), so every other
+net keeps its entry exactly as the base wrote it.
+
+=========================  ====================================================
+check                      what it proves
+=========================  ====================================================
+held wires                 every net but the changed ones, and everything
+(``flow/compare_def.py``)  outside the nets, is byte for byte the base's
+frozen layers (sign-off)   no cell added, removed, moved or resized, and M7 to
+                           M9 with the vias between them as in the base
+wire changes               the new wiring by layer, length and vias
+equivalence                the ECO's routed netlist, with scan held off,
+                           against the patched RTL
+testbench                  the patched testbench passes on the patched RTL and
+                           fails on the base RTL at the ``ID`` and the strobes
+own checks                 flat timing, scan, BIST and cells on the ECO's top,
+                           the reset check on the patched RTL
+=========================  ====================================================
+
+The frozen layers include M7, although the router may use it, so a change
+whose route needs M7 fails the check. The changed nets of revision 0x01
+keep to M2 to M6.
 
 Protocol models
 ---------------
