@@ -299,8 +299,8 @@ path-reports: $(PATH_REPORTS)
 		python3 scripts/path_summary.py $$report || exit 1; done
 
 # Tables of the test and integration notes, generated from the routed layouts and the scan checks
-DOC_TOP_RUN ?= r30 (signed off in so12)
-DOC_SLICE_RUN ?= r26 (signed off in so9)
+DOC_TOP_RUN ?= r34 (signed off in so14)
+DOC_SLICE_RUN ?= r31 (signed off in so13)
 .PHONY: doc-tables
 doc-tables:
 	python3 scripts/pin_map.py --run "$(DOC_TOP_RUN)" -o doc/generated/pin_map.rst $(TOP_BUILD)/10_eco.def

@@ -52,3 +52,10 @@ c02,depth_codec,routed top of r30 against so11,compare-timing,48.6,0.0,12.7,0,0,
 rel12,both levels,commit c7f2f77 then 0797b3e in a clean clone with an empty build,sign-off,,,,,,,stopped in the top's DRC after 123 minutes; netlists and routed DEFs byte for byte; slice SIGNOFF PASS (30)
 rel12b,both levels,commit 1aff467 in a clean clone with an empty build,sign-off,60.4,0.0,12.7,0,0,7217.8,make signoff whole in 95 minutes at 14 jobs: slice and top SIGNOFF PASS (30 each; record passed); netlists and DEFs byte for byte and GDS equal in content; own checks pass; every README figure matched
 e12,depth_codec,synthesized top of f17587d with the scan ports at 0 ps outside in func capture and bist,early sign-off,,,,,,,sdc 33 of 39: the six scan-port budget items fail as written (max above 0) on sign-off 1.6d; the modes keep 1 ps
+r31,codec_slice,four-lane slice RTL of release 1.2 with the spare stage and kept port buffers,10_eco,12.8,0.0,10.2,0,0,8343.1,58 spare groups (754 cells; 78.6 um2; 0.94% of cell area); netlist and pins byte for byte those of r26; ECO 1 round: 954 cells and 88 resized; two streams byte for byte equal
+r32,depth_codec,top RTL with the metal revision on the r31 slice views,10_eco,40.8,0.0,12.8,0,0,7228.9,91 spare groups; AXI4-Lite pins in one region: unread pins at its ends; the AXI4-Lite gate among its registers put them 11 ps early: unit skew 46.8/48.3 ps flat
+r33,depth_codec,top RTL with the metal revision on the r31 slice views,10_eco,50.2,0.0,12.6,0,0,7173.6,AXI4-Lite pins as one group and two more delay cells on its gate; the gate back at the west edge put its registers 40 ps late: unit skew 54.2 ps flat at SS
+r34,depth_codec,top RTL with the metal revision on the r31 slice views,10_eco,70.8,0.0,12.6,0,0,7322.3,pin group with release 1.2's gate chain; 91 spare groups (1166 cells; 1.62%); unit skew 38.6/35.2 ps flat (aim 35): the H-tree's east half 4 to 6 ps later; hold buffers 4936 (5.6%)
+so13,codec_slice,routed slice of r31,sign-off,12.1,0.0,10.1,0,0,8343.1,whole run SIGNOFF PASS (29 passed) and recorded; 45.6 mW; utilization 53.8%; drop 0.24 % VDD
+so14,depth_codec,routed top of r34,sign-off,70.8,0.0,12.1,0,0,7322.3,whole run SIGNOFF PASS (29 passed) and recorded; 384.2 mW; drop 0.66 % VDD and 0.67 % VSS; DRC on 493 of 2464 windows
+m01,depth_codec,metal ECO of revision 0x01 on the routed top of r34,ECO route,,,,0,0,7322.3,first route: slew 364 ps on MODE_BASE's select (limit 320) and sign-off stopped; then 26 spare gates and a tie reconnected; 55 nets routed with 55674 held; 0 violations; held wires byte for byte; equivalent to the patched RTL
