@@ -156,8 +156,9 @@ def scan_nets(netlist, chains):
 
 
 def spare_problems(netlist, chains, level):
-    """Lists a level's spare flops by name; a spare that is a scan flop, is on a chain or has a pin on a
-    scan net is a failure."""
+    """Lists a level's spare flops by name; a spare that is a scan flop, is on a chain or drives a scan
+    net is a failure. A spare that a change has put to use may read a scan flop's output, which is also
+    that flop's functional output."""
     spares = sorted((name for name in netlist.masters if SPARE.match(name)),
                     key=lambda name: (int(name.split("_")[1]), name))
     flops = [name for name in spares if name.endswith("_flop")]
@@ -172,9 +173,11 @@ def spare_problems(netlist, chains, level):
         if name in chain_of:
             problems.append(f"{level}: spare {name} is on chain {chain_of[name]}")
         for pin, net in sorted(netlist.pins[name].items()):
+            if pin not in OUTPUT_PINS:
+                continue
             for bit in netlist.bits(net):
                 if bit in nets:
-                    problems.append(f"{level}: spare {name} {pin} is on scan net {bit}")
+                    problems.append(f"{level}: spare {name} {pin} drives scan net {bit}")
     return problems
 
 
