@@ -6,18 +6,18 @@ codec_slice,bench_encode_end_ns,2235.38
 codec_slice,bench_encode_start_ns,1728.05
 codec_slice,bench_encoder_lanes,4
 codec_slice,bench_hit_latency_cycles,8
-codec_slice,cell_area_um2,8261.52
+codec_slice,cell_area_um2,8343.1
 codec_slice,core_area_um2,22156.5
 codec_slice,die_area_um2,22817.6
 codec_slice,excepted_endpoints,0
 codec_slice,exceptions,3
-codec_slice,hold_slack_ns,0.011161
+codec_slice,hold_slack_ns,0.010107
 codec_slice,period_ns,0.9434
-codec_slice,power_mw,45.3624
-codec_slice,setup_slack_ns,0.011446
+codec_slice,power_mw,45.5928
+codec_slice,setup_slack_ns,0.012094
 codec_slice,synth_cells,44425
 codec_slice,timed_endpoints,95506
-codec_slice,wire_length_um,401219
+codec_slice,wire_length_um,402709
 depth_codec,bench_bist_run_ns,2700
 depth_codec,bench_cycles,3296
 depth_codec,bench_encode_cycles_per_tile,15.99
@@ -25,17 +25,17 @@ depth_codec,bench_encode_end_ns,2235.38
 depth_codec,bench_encode_start_ns,1728.05
 depth_codec,bench_encoder_lanes,4
 depth_codec,bench_hit_latency_cycles,8
-depth_codec,cell_area_um2,7217.8
+depth_codec,cell_area_um2,7322.34
 depth_codec,core_area_um2,238182
 depth_codec,die_area_um2,240310
 depth_codec,encode_rate,63.96
 depth_codec,excepted_endpoints,472
 depth_codec,exceptions,11
-depth_codec,hold_slack_ns,0.012722
+depth_codec,hold_slack_ns,0.012131
 depth_codec,max_delays_ns,32.8302
 depth_codec,period_ns,0.9434
-depth_codec,power_mw,382.311
-depth_codec,setup_slack_ns,0.06039
-depth_codec,synth_cells,25928
+depth_codec,power_mw,384.234
+depth_codec,setup_slack_ns,0.070811
+depth_codec,synth_cells,25960
 depth_codec,timed_endpoints,101068
-depth_codec,wire_length_um,1.19795e+06
+depth_codec,wire_length_um,1.19907e+06
