@@ -59,3 +59,4 @@ r34,depth_codec,top RTL with the metal revision on the r31 slice views,10_eco,70
 so13,codec_slice,routed slice of r31,sign-off,12.1,0.0,10.1,0,0,8343.1,whole run SIGNOFF PASS (29 passed) and recorded; 45.6 mW; utilization 53.8%; drop 0.24 % VDD
 so14,depth_codec,routed top of r34,sign-off,70.8,0.0,12.1,0,0,7322.3,whole run SIGNOFF PASS (29 passed) and recorded; 384.2 mW; drop 0.66 % VDD and 0.67 % VSS; DRC on 493 of 2464 windows
 m01,depth_codec,metal ECO of revision 0x01 on the routed top of r34,ECO route,,,,0,0,7322.3,first route: slew 364 ps on MODE_BASE's select (limit 320) and sign-off stopped; then 26 spare gates and a tie reconnected; 55 nets routed with 55674 held; 0 violations; held wires byte for byte; equivalent to the patched RTL
+so15,depth_codec,ECO top of m01 on the routed top of r34,sign-off,70.7,0.0,12.1,0,0,7322.3,whole run of depth_codec_eco SIGNOFF PASS (30 passed) and recorded; frozen 10 of 10 and goals 7 of 7: no cell added removed moved or resized; 55 nets rerouted; 384.2 mW
