@@ -411,9 +411,12 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff``, with a
 ``MANIFEST`` that lists every file with its size in bytes and its SHA-256.
-Every view is taken from the level's final database, the one that the
+The slice's views are taken from its final database, the one that the
 post-route ECO stage (``10_eco``, run by ``flow/eco.tcl``) writes after it
-has repaired timing, routed the changed nets again and filled the rows.
+has repaired timing, routed the changed nets again and filled the rows. The
+top's views are those of revision 0x01, taken from the metal ECO's database
+(``build/depth_codec_eco``), which holds the base's cells and all but 55 of
+its nets' wires.
 
 ==========  =========================================  =========================================
 view        ``codec_slice``                            ``depth_codec``
