@@ -93,16 +93,26 @@ for {set segment 0} {$segment < $segments} {incr segment} {
 }
 set trunk_end $net
 
-# H-tree: the centre drives two halves, each half two columns
-set centre_net [clock_buffer clock_htree_0 $htree_buffer $centre_x $strip_y $trunk_end]
-set tree_nets [list $centre_net]
+# H-tree: a buffer at the centre for each half and one at each half's middle
+# for each column, so that every net of the tree runs from one driver to one
+# place. With one buffer driving both halves, and one driving both columns of
+# a half, the router's branches of the same net came out up to 7 um apart in
+# length and the east slice pins 4 to 6 ps late.
+set tree_nets {}
 foreach half {0 1} {
+  set side [expr {$half ? 1 : -1}]
+  set centre_net [clock_buffer clock_htree_0_$half $htree_buffer [expr {$centre_x + $side * [um 1.08]}] $strip_y \
+    $trunk_end]
+  lappend tree_nets $centre_net
   set west [lindex $column_xs [expr {2 * $half}]]
   set east [lindex $column_xs [expr {2 * $half + 1}]]
-  set half_net [clock_buffer clock_htree_1_$half $htree_buffer [expr {($west + $east) / 2}] $strip_y $centre_net]
-  lappend tree_nets $half_net
-  foreach column [list $west $east] {
-    set column_net [clock_buffer clock_column_[lsearch $column_xs $column] $column_buffer $column $strip_y $half_net]
+  set middle [expr {($west + $east) / 2}]
+  foreach column [list $west $east] offset {-1 1} {
+    set index [lsearch $column_xs $column]
+    set half_net [clock_buffer clock_htree_1_${half}_$index $htree_buffer [expr {$middle + $offset * [um 1.08]}] \
+      $strip_y $centre_net]
+    lappend tree_nets $half_net
+    set column_net [clock_buffer clock_column_$index $column_buffer $column $strip_y $half_net]
     foreach item [dict get $columns $column] {
       [lindex $item 0] connect $column_net
     }

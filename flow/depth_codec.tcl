@@ -72,8 +72,10 @@ lappend pin_sides left:0-10 {M4 M6} {core_clk}
 set clock_port core_clk
 set channels 1
 
-# the metal revision's tie pairs, kept from the floorplan on
+# the metal revision's tie pairs, kept from the floorplan on: the tie-low
+# cells that drive the read logic, and the name of their unloaded partners
 set keep_cells {*u_revision*u_tie_*}
+set tie_pairs {*u_revision*u_tie_low u_tie_high u_tie_low}
 
 # power grid: the mesh on M8 and M9 feeds the slices' M7 straps
 # M9 is 0.4 ohm a square at sign-off, and straps of 1.6 um every 25 um

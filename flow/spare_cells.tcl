@@ -140,6 +140,27 @@ foreach place $places {
   $low_net setDoNotTouch 1
   incr group
 }
+# A tie pair stands together, so that a change of metal that moves a bit to
+# the other cell of its pair takes a short wire. The unloaded cell of each
+# pair goes beside the one that drives a load.
+if {[info exists tie_pairs]} {
+  lassign $tie_pairs loaded_pattern unloaded_name loaded_name
+  set pairs 0
+  foreach inst [$block getInsts] {
+    if {![string match $loaded_pattern [$inst getName]]} {
+      continue
+    }
+    set partner [$block findInst [string map [list $loaded_name $unloaded_name] [$inst getName]]]
+    if {$partner eq "NULL"} {
+      error "spare cells: [$inst getName] has no pair"
+    }
+    lassign [$inst getLocation] x y
+    $partner setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    incr pairs
+  }
+  puts "spare cells: $pairs tie pairs placed together"
+}
+
 global_connect
 puts [format "spare cells: %d groups, %d with a flip-flop, %d cells, %.1f um2, pitch %.1f um (other logic %.1f um)" \
   $group [llength [dict keys $fine_registers]] $cell_count [expr {double($area) / $micron / $micron}] \
