@@ -78,6 +78,8 @@ ECO_THREADS ?= 8
 eco_env = DESIGN=depth_codec BUILD_DIR=$(ECO_BUILD) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
 	SLICE_BUILD=$(SLICE_BUILD) OPENROAD=$(OPENROAD)
 ECO_LEFS = $(KIT_LEFS) $(SLICE_BUILD)/codec_slice.lef
+# The change is routed below M7, which the ECO's frozen table keeps with M8, M9 and their vias.
+ECO_TOP_LAYER := M6
 
 $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_spares.tsv &: eco/metal_eco.tcl \
   flow/load.tcl flow/depth_codec.tcl $(TOP_BUILD)/10_eco.odb
@@ -88,7 +90,7 @@ $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/eco_spares.tsv 
 
 $(ECO_BUILD)/eco_routed.def: flow/hold_route.tcl $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_nets.txt
 	LEFS="$(abspath $(ECO_LEFS))" DEF_IN=$(ECO_BUILD)/eco_edit.def NETS=$(ECO_BUILD)/eco_nets.txt DEF_OUT=$@ \
-		THREADS=$(ECO_THREADS) MIN_LAYER=M2 MAX_LAYER=M7 $(PNR) -exit flow/hold_route.tcl > $(ECO_BUILD)/hold_route.log 2>&1 \
+		THREADS=$(ECO_THREADS) MIN_LAYER=M2 MAX_LAYER=$(ECO_TOP_LAYER) $(PNR) -exit flow/hold_route.tcl > $(ECO_BUILD)/hold_route.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/hold_route.log; rm -f $@; exit 1; }
 	grep 'hold route' $(ECO_BUILD)/hold_route.log
 
