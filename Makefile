@@ -299,7 +299,7 @@ path-reports: $(PATH_REPORTS)
 		python3 scripts/path_summary.py $$report || exit 1; done
 
 # Tables of the test and integration notes, generated from the routed layouts and the scan checks
-DOC_TOP_RUN ?= r34 (signed off in so14)
+DOC_TOP_RUN ?= r35 (signed off in so16)
 DOC_SLICE_RUN ?= r31 (signed off in so13)
 .PHONY: doc-tables
 doc-tables:

@@ -401,10 +401,10 @@ Bit ``k`` of the metal revision has the tie pair
 ``u_axil_regs.u_revision.g_bit[k].u_tie_high`` and
 ``u_axil_regs.u_revision.g_bit[k].u_tie_low``. In the base every bit is
 wired to its tie-low cell, and revision 0x01 moves bit 0 to its tie-high
-cell. A later revision moves the bits whose value changes. The tie-high
-cells lie 229 to 233 um from the west edge, 150 to 175 um east of their
-tie-low cells beside the register file's read logic, so a moved bit takes a
-wire of about that length.
+cell. A later revision moves the bits whose value changes. Each tie-high
+cell stands beside its tie-low cell, within 0.7 um, 58 to 82 um from the
+west edge beside the register file's read logic, so a moved bit takes a
+short wire.
 
 Hand-off views
 --------------

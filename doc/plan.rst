@@ -585,7 +585,12 @@ slice pins. From there an H-tree of BUFx16f buffers splits to the two pairs
 of columns, and a BUFx12f at each column drives that column's north and south
 slice clock pins, which sit at the slices' west edges beside the strip. Every
 span of the H-tree is equal by construction, and its nets keep to M6 and M7
-at twice the spacing.
+at twice the spacing. Each span has a driver of its own: a buffer at the
+centre for each half and one at each half's middle for each column, so that
+no net of the tree branches on its way. With one buffer driving both halves
+and one driving both columns of a half, the router gave the branches of one
+net lengths up to 7 um apart, and the east slice pins came 4 to 6 ps late
+(run r34).
 
 .. image:: images/depth_codec_clock.png
    :width: 600
@@ -608,7 +613,10 @@ As routed in release 1.2 (run r30), the eight slice pins are reached at
 at 456.0 to 471.2 ps at SS, and flat timing puts the unit's skew at 31.7 ps
 at SS and 31.0 ps at FF with an insertion delay of 483.1 ps. Run r29 records
 how the tree of release 1.1, built by the tree builder, reached the east
-column 30 ps late.
+column 30 ps late. In the base of release 1.3 (run r35), with a driver for
+each span, the slice pins are reached at 270.5 to 272.2 ps at SS, and the
+unit's skew is 34.2 ps at SS and 31.4 ps at FF with an insertion delay of
+486.7 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -689,8 +697,8 @@ groups                   58          91          555
 groups with a flip-flop  58          74          538
 cells                    754         1,166       7,198
 area                     78.6 um2    118.4 um2   747.2 um2
-cell area of the level   8,343 um2   7,322 um2   74,067 um2
-share of cell area       0.94%       1.62%       1.01%
+cell area of the level   8,343 um2   7,198 um2   73,943 um2
+share of cell area       0.94%       1.65%       1.01%
 worst register reach     13.8 um     14.6 um     \
 =======================  ==========  ==========  ==========
 
@@ -875,9 +883,8 @@ own checks                 flat timing, scan, BIST and cells on the ECO's top,
                            the reset check on the patched RTL
 =========================  ====================================================
 
-The frozen layers include M7, although the router may use it, so a change
-whose route needs M7 fails the check. The changed nets of revision 0x01
-keep to M2 to M6.
+The change is routed on M2 to M6, so the frozen check can keep M7 with the
+power layers M8 and M9.
 
 Protocol models
 ---------------

@@ -1,5 +1,5 @@
-m01: the metal-only ECO of revision 0x01
-========================================
+m01 and m02: the metal-only ECO of revision 0x01
+================================================
 
 Revision 0x01 makes the AXI4-Lite register file honour the write strobes and
 reads 0x0DC0_0101 in ``ID``. It was made on the routed base top of r34 by the
@@ -118,3 +118,47 @@ What failed on the way
   That run was stopped, and the ECO was made again.
 * The route depends on the thread count: a trial at 4 threads with M6 as
   the top layer wired 1,346 DEF lines differently. The stage pins 8 threads.
+
+m02, the same ECO on r35
+------------------------
+
+Once the base was laid out again as r35 (``runs/r31_r35_spares_base.rst``),
+the ECO was made again on it by the same stages. The synthesized netlist is
+the same, so the script found the same selects, and the placer had put the
+spare groups near the register file in the same places, so it took the same
+27 cells. The first route on r35 took 18.4 um of M7 and two vias to it,
+which the ECO's frozen table keeps as the base's, so that route was stopped
+before its sign-off and the change is now routed on M2 to M6 alone
+(``ECO_TOP_LAYER``). The route then held every other net again::
+
+    hold route: 0 violations after detailed route
+    compare DEF: PASS
+
+=======  ==============  =============  =========  ========
+layer    base wire (um)  ECO wire (um)  base vias  ECO vias
+=======  ==============  =============  =========  ========
+M1       0.0             0.0            377        402
+M2       153.0           453.0          238        415
+M3       72.9            284.5          79         217
+M4       138.2           673.9          8          96
+M5       0.6             149.8          2          17
+M6       13.4            95.2           0          0
+total    378.1           1,656.4        704        1,147
+=======  ==============  =============  =========  ========
+
+The strobe nets are 149.7, 57.3, 55.3 and 65.1 um long, with 78 ps of slew
+at the port buffers' outputs at SS. The flow's limits report finds no slew,
+load or fanout violation.
+
+==============  =========  ===========  ===========  ==========  ==========
+register        endpoints  setup, r35   setup, m02   hold, r35   hold, m02
+==============  =========  ===========  ===========  ==========  ==========
+CONTROL         1          +500.7 ps    +444.0 ps    +22.3 ps    +24.0 ps
+DEPTH_BASE      24         +343.7 ps    +281.5 ps    +20.2 ps    +10.8 ps
+MODE_BASE       28         +363.9 ps    +254.2 ps    +19.3 ps    +12.6 ps
+COUNTER_SELECT  6          +459.4 ps    +371.3 ps    +22.4 ps    +25.5 ps
+COMMAND         3          +600.6 ps    +515.7 ps    +22.0 ps    +22.5 ps
+==============  =========  ===========  ===========  ==========  ==========
+
+The revision's tie-high cell of bit 0 now stands beside its tie-low cell, so
+the bit's new wire is short.

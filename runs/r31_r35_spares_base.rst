@@ -1,4 +1,4 @@
-r31 to r34: the base of release 1.3, spares, kept port buffers and the metal revision
+r31 to r35: the base of release 1.3, spares, kept port buffers and the metal revision
 =====================================================================================
 
 The layout flow gained a stage of its own after global placement,
@@ -97,6 +97,37 @@ extraction
 The east half's buffer is reached 2.4 ps after the west half's, and the east
 column nets were routed 142.2 um long against 135.2 um for the west ones,
 through the crowded east of the strip. The H-tree's wires are the same
-length by design, so the spread is the router's. A trial of release 1.2
-(r29) showed the same 4 ps shift. What holds the routes of the H-tree's
-branches alike is left for the next base layout.
+length by design, so the spread is the router's: one buffer drove both
+halves, and one drove both columns of a half, so each of those nets had two
+long branches that the router laid out apart. A trial of release 1.2 (r29)
+showed the same 4 ps shift.
+
+r34 also left the revision's tie-high cells where the placer put them
+without a load, 150 to 175 um east of their tie-low cells, so bit 0 of
+revision 0x01 took a wire of that length.
+
+r35, a driver for each span
+---------------------------
+
+r35 gives every span of the H-tree a buffer of its own: one at the centre for
+each half and one at each half's middle for each column, side by side, so
+that no designed net branches on its way. The spare stage puts each unloaded
+tie-high cell beside its tie-low cell. It was first laid out as a trial in a
+folder of its own, and then by the flow in its own folder, where its routed
+DEF came out byte for byte the trial's.
+
+======================================  ================  ================  ================
+figure                                  r30               r34               r35
+======================================  ================  ================  ================
+slice clock pins, SS (flow's report)    275.2-276.3 ps    272.8-278.3 ps    270.5-272.2 ps
+unit skew, SS / FF                      31.7 / 31.0 ps    38.6 / 35.2 ps    34.2 / 31.4 ps
+insertion, SS / FF                      483.1 / 349.9 ps  493.7 / 357.3 ps  486.7 / 357.1 ps
+setup, flow, SS                         +59.7 ps          +70.8 ps          +78.0 ps
+hold buffers, top                       5,242 (6.0%)      4,936 (5.6%)      5,215 (6.0%)
+======================================  ================  ================  ================
+
+The slice pins now lie within 1.7 ps, and the unit's skew meets the aim of
+35 ps again, with 0.8 ps to spare: the slices spread their own registers
+over 32.3 ps, and that sets the skew. The tie pairs stand within 0.7 um of
+each other. The hold buffers came back to release 1.2's share.
+

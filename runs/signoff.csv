@@ -25,20 +25,20 @@ depth_codec,bench_encode_end_ns,2235.38
 depth_codec,bench_encode_start_ns,1728.05
 depth_codec,bench_encoder_lanes,4
 depth_codec,bench_hit_latency_cycles,8
-depth_codec,cell_area_um2,7322.34
+depth_codec,cell_area_um2,7197.84
 depth_codec,core_area_um2,238182
 depth_codec,die_area_um2,240310
 depth_codec,encode_rate,63.96
 depth_codec,excepted_endpoints,472
 depth_codec,exceptions,11
-depth_codec,hold_slack_ns,0.012131
+depth_codec,hold_slack_ns,0.012304
 depth_codec,max_delays_ns,32.8302
 depth_codec,period_ns,0.9434
-depth_codec,power_mw,384.234
-depth_codec,setup_slack_ns,0.070811
+depth_codec,power_mw,384.405
+depth_codec,setup_slack_ns,0.078383
 depth_codec,synth_cells,25960
 depth_codec,timed_endpoints,101068
-depth_codec,wire_length_um,1.19907e+06
+depth_codec,wire_length_um,1.1989e+06
 depth_codec_eco,bench_bist_run_ns,2700
 depth_codec_eco,bench_cycles,3296
 depth_codec_eco,bench_encode_cycles_per_tile,15.99
