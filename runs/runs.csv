@@ -63,3 +63,4 @@ so15,depth_codec,ECO top of m01 on the routed top of r34,sign-off,70.7,0.0,12.1,
 r35,depth_codec,top RTL with the metal revision on the r31 slice views,10_eco,78.0,0.0,12.6,0,0,7197.8,H-tree with a driver for each span and the revision's tie pairs side by side; slice pins 270.5-272.2 ps SS; unit skew 34.2/31.4 ps flat; routed DEF byte for byte the trial's; hold buffers 5215 (6.0%)
 so16,depth_codec,routed top of r35,sign-off,78.4,0.0,12.3,0,0,7197.8,whole run SIGNOFF PASS (29 passed) and recorded; 384.4 mW; drop 0.66 % VDD and 0.77 % VSS; DRC on 493 of 2464 windows in 4446 s
 m02,depth_codec,metal ECO of revision 0x01 on the routed top of r35,ECO route,,,,0,0,7197.8,same 27 cells as m01; the first route took 18.4 um of M7 (frozen) and was stopped; routed on M2 to M6: 0 violations; held wires byte for byte; equivalent to the patched RTL
+so17,depth_codec,ECO top of m02 on the routed top of r35,sign-off,77.8,0.0,12.3,0,0,7197.8,whole run of depth_codec_eco SIGNOFF PASS (30 passed) and recorded after a first try killed out of memory; frozen 10 of 10 and goals 7 of 7: no cell added removed moved or resized; 55 nets rerouted; 384.4 mW

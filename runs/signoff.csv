@@ -46,17 +46,17 @@ depth_codec_eco,bench_encode_end_ns,2235.38
 depth_codec_eco,bench_encode_start_ns,1728.05
 depth_codec_eco,bench_encoder_lanes,4
 depth_codec_eco,bench_hit_latency_cycles,8
-depth_codec_eco,cell_area_um2,7322.34
+depth_codec_eco,cell_area_um2,7197.84
 depth_codec_eco,core_area_um2,238182
 depth_codec_eco,die_area_um2,240310
 depth_codec_eco,encode_rate,63.96
 depth_codec_eco,excepted_endpoints,472
 depth_codec_eco,exceptions,11
-depth_codec_eco,hold_slack_ns,0.012131
+depth_codec_eco,hold_slack_ns,0.012304
 depth_codec_eco,max_delays_ns,32.8302
 depth_codec_eco,period_ns,0.9434
-depth_codec_eco,power_mw,384.235
-depth_codec_eco,setup_slack_ns,0.070719
+depth_codec_eco,power_mw,384.406
+depth_codec_eco,setup_slack_ns,0.077761
 depth_codec_eco,synth_cells,26265
 depth_codec_eco,timed_endpoints,101068
-depth_codec_eco,wire_length_um,1.20053e+06
+depth_codec_eco,wire_length_um,1.20018e+06

@@ -42,7 +42,18 @@ r35 (``runs/r31_r35_spares_base.rst``). The second round::
 
 The ECO's first run on m02 was killed by the machine's memory limit beside
 so16 and the ECO's own checks (``Out of memory: Killed process ...
-(python3)``, after the bench), and was started again alone as so17.
+(python3)``, after the bench), and was started again as so17::
+
+    PASS  frozen       10 of 10 items passed, 172 s
+    PASS  electrical   25 of 25 items passed, 586 s
+    PASS  drc          3 of 3 items passed, 5292 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS depth_codec_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: ... synth_cells=26265 cell_area_um2=7197.8 power_mw=384.41 setup_slack_ns=0.077761
+                 hold_slack_ns=0.012304 ...
+
+Its goals read no cell added, removed, moved or resized, with 55 nets
+rerouted. It took 88 minutes at six jobs, most of it in DRC.
 
 Own checks
 ----------
@@ -63,8 +74,7 @@ Base r35 with the slice r31 (``make own-checks``)::
     VSS: 1.25 x (0.225 (codec_slice) + 0.774 (depth_codec)) = 1.248 % (at most 3.0): pass
     RESET PASS: no control output unknown after its reset (2584 core cycles)
 
-The ECO m02 on r35 (``make eco-own-checks``; the unit's drop waits for
-so17)::
+The ECO m02 on r35 (``make eco-own-checks``, the unit's drop on so17)::
 
     compare DEF: PASS
     Verdict: EQUIVALENT (exit 0)
@@ -73,6 +83,7 @@ so17)::
     build/checks/eco/netlist/depth_codec.v: PASS
     depth_codec BIST: PASS
     RESET PASS: no control output unknown after its reset (2584 core cycles)
+    VSS: 1.25 x (0.225 (codec_slice) + 0.774 (depth_codec_eco)) = 1.248 % (at most 3.0): pass
 
 The first scan check of the ECO failed on the four lane terms, whose
 ``OR2`` inputs read the strip's reset register, a scan flop::
