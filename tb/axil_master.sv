@@ -37,6 +37,7 @@ module axil_master (
     int          hold;
     logic [7:0]  address;
     logic [31:0] data;
+    logic [3:0]  strobe;
     logic [7:0]  second_address;
     logic [31:0] second_data;
   } access_t;
@@ -76,21 +77,21 @@ module axil_master (
     arvalid = 0;
     araddr = '0;
     rready = 0;
-    current = '{0, 0, 0, '0, '0, '0, '0};
+    current = '{0, 0, 0, '0, '0, '0, '0, '0};
   end
 
   // Accesses run one at a time in the order they are asked for. For a write,
   // the edge that completes both handshakes is when it lands.
-  task automatic write(input logic [7:0] address, input logic [31:0] data);
+  task automatic write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     int ticket;
-    requests.push_back('{1, 0, 0, address, data, '0, '0});
+    requests.push_back('{1, 0, 0, address, data, strobe, '0, '0});
     ticket = ++issued;
     wait (completed >= ticket);
   endtask
 
   task automatic read(input logic [7:0] address, output logic [31:0] data);
     int ticket;
-    requests.push_back('{0, 0, 0, address, '0, '0, '0});
+    requests.push_back('{0, 0, 0, address, '0, '0, '0, '0});
     ticket = ++issued;
     wait (completed >= ticket);
     data = results[ticket];
@@ -102,7 +103,7 @@ module axil_master (
   task automatic read_pair(input logic [7:0] first, input logic [7:0] second, input int hold,
                            output logic [31:0] first_value, output logic [31:0] second_value);
     int ticket;
-    requests.push_back('{0, 1, hold, first, '0, second, '0});
+    requests.push_back('{0, 1, hold, first, '0, '0, second, '0});
     ticket = ++issued;
     wait (completed >= ticket);
     first_value = results[-ticket];
@@ -117,7 +118,7 @@ module axil_master (
   task automatic write_pair(input logic [7:0] first, input logic [31:0] first_value, input logic [7:0] second,
                             input logic [31:0] second_value, input int hold);
     int ticket;
-    requests.push_back('{1, 1, hold, first, first_value, second, second_value});
+    requests.push_back('{1, 1, hold, first, first_value, 4'hF, second, second_value});
     ticket = ++issued;
     wait (completed >= ticket);
   endtask
@@ -162,7 +163,7 @@ module axil_master (
               awaddr <= #HOLD current.address;
               wvalid <= #HOLD 1'b1;
               wdata <= #HOLD current.data;
-              wstrb <= #HOLD 4'hF;
+              wstrb <= #HOLD current.strobe;
               bready <= #HOLD !current.pair;
               address_done = 0;
               data_done = 0;

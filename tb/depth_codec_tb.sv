@@ -70,6 +70,8 @@ module depth_codec_tb;
   localparam logic [31:0] COMMAND_FLUSH = 32'h1;
   localparam logic [31:0] COMMAND_INVALIDATE = 32'h2;
 
+  localparam logic [31:0] ID_VALUE = 32'h0DC0_0200;
+
   // ---------------------------------------------------------------------
   // Clocks and resets
 
@@ -965,9 +967,9 @@ module depth_codec_tb;
     power_on();
 
     // registers
-    u_axil.expect_read(REG_ID, 32'h0DC0_0100);
+    u_axil.expect_read(REG_ID, ID_VALUE);
     u_axil.write(REG_ID, 32'h1234_5678);
-    u_axil.expect_read(REG_ID, 32'h0DC0_0100);
+    u_axil.expect_read(REG_ID, ID_VALUE);
     u_axil.expect_read(REG_COMMAND, 32'h0);
     read_register(REG_CONFIG, lanes);
     if (lanes != 32'd8 && lanes != 32'd4) fail($sformatf("axil: CONFIG reads %h, not 4 or 8 encoder lanes", lanes));
@@ -994,7 +996,7 @@ module depth_codec_tb;
     for (int hold = 1; hold < 8; hold += 3) begin
       logic [31:0] second;
       u_axil.read_pair(REG_DEPTH_BASE, REG_ID, hold, value, second);
-      if (value != memory_image::depth_base || second != 32'h0DC0_0100) begin
+      if (value != memory_image::depth_base || second != ID_VALUE) begin
         fail($sformatf("axil: reads of DEPTH_BASE and ID with the first held %0d cycles give %h and %h", hold, value,
                        second));
       end
@@ -1033,6 +1035,107 @@ module depth_codec_tb;
     wait_quiet();
     flush_and_check();
     check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Byte strobes: the writable registers lane by lane, and COMMAND, which
+  // acts only on a write that sets wstrb[0]
+
+  localparam logic [3:0] STROBES [6] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0000, 4'b1111};
+
+  function automatic logic [31:0] lane_mask(input logic [3:0] strobe);
+    logic [31:0] mask;
+    for (int k = 0; k < 4; k++) mask[8 * k +: 8] = {8{strobe[k]}};
+    return mask;
+  endfunction
+
+  // Each write lands over the complement of its own pattern, so every lane
+  // that it should not reach still shows the old byte
+  task automatic check_strobes(input string name, input logic [7:0] address, input logic [31:0] readable);
+    logic [31:0] patterns [2] = '{32'h8E6B_3D19, 32'h7194_C2E6};
+    logic [31:0] written;
+    logic [31:0] expected;
+    logic [31:0] value;
+
+    foreach (patterns[p]) begin
+      written = patterns[1 - p];
+      foreach (STROBES[i]) begin
+        u_axil.write(address, patterns[p]);
+        u_axil.write(address, written, STROBES[i]);
+        expected = (written & lane_mask(STROBES[i])) | (patterns[p] & ~lane_mask(STROBES[i]));
+        read_register(address, value);
+        if ((value & readable) !== (expected & readable)) begin
+          fail($sformatf("axil: %s reads %h after %h over %h with wstrb %b, expected %h", name, value & readable,
+                         written, patterns[p], STROBES[i], expected & readable));
+        end
+      end
+    end
+  endtask
+
+  // A COMMAND write over 32 dirty tiles. Whatever command starts is settled
+  // as the one in byte 0, so a command that should not have started costs
+  // one error here and leaves the later checks in step.
+  task automatic command_strobe(input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] status;
+    int          writes_before;
+    bit          expected;
+
+    for (int i = 0; i < 32; i++) push(i % 2, 1, tile_of(i % 8, 70 + i / 8), random_tile());
+    wait_quiet();
+    writes_before = fabric_writes;
+    expected = strobe[0] && data[1:0] != 2'b00;
+    u_axil.write(REG_COMMAND, data, strobe);
+    read_register(REG_STATUS, status);
+    if (status[8] != expected) begin
+      if (status[8]) fail($sformatf("axil: COMMAND write of %h with wstrb %b started a command", data, strobe));
+      else fail($sformatf("axil: COMMAND write of %h with wstrb %b started nothing", data, strobe));
+    end
+
+    if (status[8]) begin
+      wait_command_done("strobed command");
+      check_quiet_fabric();
+      if (data[0]) scoreboard::settle_flushed(64'h7FFF_FFFF_FFFF_FFFF);
+      if (data[1]) begin
+        scoreboard::settle_dropped(0);
+        counter_model::clear_cache();
+      end
+    end else begin
+      core_cycles(200);
+      if (fabric_writes != writes_before) begin
+        fail($sformatf("axil: COMMAND write of %h with wstrb %b wrote %0d beats", data, strobe,
+                       fabric_writes - writes_before));
+      end
+    end
+
+    // the tiles still hit unless an invalidate ran
+    for (int i = 0; i < 32; i++) push((i + 1) % 2, 0, tile_of(i % 8, 70 + i / 8));
+    wait_quiet();
+    check_counters();
+  endtask
+
+  task automatic test_strobes();
+    power_on();
+    u_axil.expect_read(REG_ID, ID_VALUE);
+
+    // a flush in byte 0 and invalidates in the others, then the reverse
+    foreach (STROBES[i]) command_strobe(32'h0202_0201, STROBES[i]);
+    command_strobe(32'h0101_0102, 4'b1110);
+    command_strobe(32'h0101_0102, 4'b0001);
+
+    // byte lanes of the configuration registers
+    check_strobes("CONTROL", REG_CONTROL, 32'h0000_0001);
+    check_strobes("DEPTH_BASE", REG_DEPTH_BASE, 32'hFFFF_FF00);
+    check_strobes("MODE_BASE", REG_MODE_BASE, 32'hFFFF_FFF0);
+    check_strobes("COUNTER_SELECT", REG_COUNTER_SELECT, 32'h0000_0077);
+
+    // ID stays as it is under byte writes
+    foreach (STROBES[i]) u_axil.write(REG_ID, 32'hFFFF_FFFF, STROBES[i]);
+    u_axil.expect_read(REG_ID, ID_VALUE);
+
+    configure();
+    flush_and_check();
+    check_counters();
+    check_status_idle();
   endtask
 
   // ---------------------------------------------------------------------
@@ -1122,7 +1225,7 @@ module depth_codec_tb;
     @(negedge core_clk);
     axil_rst_n = 1;
     core_cycles(8);
-    u_axil.expect_read(REG_ID, 32'h0DC0_0100);
+    u_axil.expect_read(REG_ID, ID_VALUE);
     u_jtag.instruction(IR_TEST_CTRL);
     u_jtag.shift_dr(2, 32'b00, value);
     reset_to_link_down(func_latency);
@@ -1603,7 +1706,11 @@ module depth_codec_tb;
       "ports":       test_ports();
       "evict":       test_evict();
       "core_reset":  test_core_reset();
-      "axil_reset":  test_axil_reset();
+      "axil_reset": begin
+        test_axil_reset();
+        test_strobes();
+      end
+      "strobes":     test_strobes();
       "bist": begin
         test_bist();
         test_bist_reset();

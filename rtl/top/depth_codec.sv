@@ -289,6 +289,7 @@ module depth_codec #(
     .wvalid          (axil_wvalid),
     .wready          (axil_wready),
     .wdata           (axil_wdata),
+    .wstrb           (axil_wstrb),
     .bvalid          (axil_bvalid),
     .bready          (axil_bready),
     .bresp           (axil_bresp),
