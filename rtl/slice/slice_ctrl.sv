@@ -4,7 +4,8 @@
 // finds the tile's mode, reads the compressed tile and writes the decoded
 // rows into the store as they are returned. Between transfers it runs
 // flushes, invalidates, mode-cache sweeps and BIST, and when every way is
-// dirty and a request waits at the pins, it writes one back first.
+// dirty and the request waiting at the pins needs a way, it writes one back
+// first. A read hit needs no way and is taken at once.
 module slice_ctrl (
   input  logic         clk,
   input  logic         rst_n,
@@ -151,6 +152,8 @@ module slice_ctrl (
   logic        go_flush;
   logic        go_clear;
   logic        go_evict;
+  logic        waiting_hit;
+  logic        waiting_needs_way;
 
   // Work between transfers, in order of priority. These do not depend on the
   // tag lookup, which is on the critical path.
@@ -159,7 +162,20 @@ module slice_ctrl (
   assign go_clear = (state == IDLE) & ~start_valid & ~bist_running & ~flush_pending
                   & invalidate_pending & ~writeback_busy;
   assign go_evict = (state == IDLE) & ~start_valid & ~bist_running & ~flush_pending
-                  & ~invalidate_pending & all_dirty & waiting;
+                  & ~invalidate_pending & all_dirty & waiting & waiting_needs_way;
+
+  // The pin registers hold the waiting beat, so the lookup already tells
+  // whether it is a read hit. The eviction waits a cycle for the registered
+  // answer, to keep the lookup off its wide fan-out.
+  assign waiting_hit = waiting & ~beat_write & lookup_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_needs_way <= 1'b0;
+    end else begin
+      waiting_needs_way <= waiting & ~waiting_hit;
+    end
+  end
 
   // commands wait for the transfer in progress
   assign flush_pending_next      = (flush_pending | flush) & ~go_flush;
@@ -295,10 +311,11 @@ module slice_ctrl (
   assign start_ok = ((state == IDLE) ? ~start_valid & ~go_bist & ~go_flush & ~go_clear & ~go_evict
                                      : (state_next == IDLE))
                   & ~flush_pending_next & ~invalidate_pending_next
-                  & ~all_dirty & enable & ~bist_enable & ~bist_running;
+                  & (~all_dirty | waiting_hit) & enable & ~bist_enable & ~bist_running;
 
   // Transfer registers. A write always goes to the victim, which is never
   // dirty here, so its first row can be stored before the lookup is known.
+  // With every way dirty only a read hit starts.
   always_ff @(posedge clk) begin
     if (state == IDLE && start_valid) begin
       transfer_port <= beat_port;
