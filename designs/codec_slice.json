@@ -40,6 +40,7 @@
     "top": "depth_codec_tb",
     "files": [
       "rtl/common/reset_sync.sv",
+      "rtl/common/reset_sync_release.sv",
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_bypass.sv",
       "rtl/common/metal_revision.sv",

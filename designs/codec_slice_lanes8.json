@@ -1,5 +1,7 @@
 {
-  "defines": {"DEPTH_CODEC_ENCODER_LANES": "8"},
+  "defines": {
+    "DEPTH_CODEC_ENCODER_LANES": "8"
+  },
   "top": "codec_slice",
   "files": [
     "rtl/common/clock_gate.sv",
@@ -41,6 +43,7 @@
     "top": "depth_codec_tb",
     "files": [
       "rtl/common/reset_sync.sv",
+      "rtl/common/reset_sync_release.sv",
       "rtl/common/sync_2ff.sv",
       "rtl/common/reset_bypass.sv",
       "rtl/common/metal_revision.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/reset_sync_release.sv",
     "rtl/common/reset_bypass.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/metal_revision.sv",

@@ -69,12 +69,6 @@ modes = ["func", "bist"]
 reason = "the core reset passes through two plain flops on core_clk before it reaches any register"
 
 [[crossing]]
-scheme = "reset"
-from = ["axil_rst_n"]
-modes = ["func", "bist"]
-reason = "the AXI4-Lite reset passes through two plain flops on axil_clk before it reaches any register"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "axil_rst_n"]
 modes = ["shift", "capture"]

@@ -3,7 +3,9 @@
 // meets a core reset still completes but its write has no effect. A COMMAND
 // write raises command_request for one axil cycle, which is two core cycles.
 // A write updates only the byte lanes whose strobe is set, and a COMMAND
-// write with wstrb[0] clear is ignored.
+// write with wstrb[0] clear is ignored. The AXI reset takes the interface at
+// the first edge that samples it, and the readies stay low until its release
+// has passed the synchronizer.
 module axil_regs #(
   parameter int ENCODER_LANES = 8
 ) (
@@ -62,6 +64,11 @@ module axil_regs #(
   logic [31:0] write_value;
   logic [31:0] read_value;
   logic [7:0]  revision;
+  logic [1:0]  select_settling;
+  logic        read_fire;
+  logic        read_held;
+  logic        value_waiting;
+  logic        value_ready;
 
   assign bresp = 2'b00;
   assign rresp = 2'b00;
@@ -189,21 +196,46 @@ module axil_regs #(
     endcase
   end
 
-  assign arready = accepting & ~rvalid;
+  // A new counter selection reaches counter_value three axil cycles after
+  // its write, so a COUNTER_VALUE read taken before then waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_settling <= 2'd0;
+    end else if (write_fire && write_word == COUNTER_SEL && wstrb[0]) begin
+      select_settling <= 2'd2;
+    end else if (select_settling != 2'd0) begin
+      select_settling <= select_settling - 2'd1;
+    end
+  end
+
+  assign read_fire   = arvalid & arready;
+  assign read_held   = (araddr[7:2] == COUNTER_VALUE) & (select_settling != 2'd0);
+  assign value_ready = value_waiting & (select_settling == 2'd0);
+  assign arready     = accepting & ~rvalid & ~value_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rvalid <= 1'b0;
-    end else if (arvalid && arready) begin
-      rvalid <= 1'b1;
-    end else if (rready) begin
-      rvalid <= 1'b0;
+      rvalid        <= 1'b0;
+      value_waiting <= 1'b0;
+    end else begin
+      if ((read_fire && !read_held) || value_ready) begin
+        rvalid <= 1'b1;
+      end else if (rready) begin
+        rvalid <= 1'b0;
+      end
+      if (read_fire && read_held) begin
+        value_waiting <= 1'b1;
+      end else if (value_ready) begin
+        value_waiting <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arvalid && arready) begin
+    if (read_fire) begin
       rdata <= read_value;
+    end else if (value_ready) begin
+      rdata <= counter_value;
     end
   end
 

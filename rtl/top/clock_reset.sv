@@ -33,7 +33,9 @@ module clock_reset (
     .rst_out_n (core_sync_n)
   );
 
-  reset_sync u_axil_sync (
+  // The AXI4-Lite reset is synchronous to axil_clk, as AXI4 requires, so the
+  // interface takes it at the first edge, with no response left standing.
+  reset_sync_release u_axil_sync (
     .clk       (axil_clk),
     .rst_in_n  (axil_rst_n),
     .rst_out_n (axil_sync_n)
