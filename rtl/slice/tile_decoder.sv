@@ -386,4 +386,20 @@ module tile_decoder (
     end
   end
 
+  // A new fill reuses the row registers, so it may only start once the last
+  // row of the previous tile is gone or leaves at this edge. The checks wait
+  // for a reset to have acted, since gate simulation starts at random.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && start) begin
+      start_when_idle: assert (!filling && (fill_raw || next_row[3]) && (!row_valid || row_ready));
+    end
+  end
+`endif
+
 endmodule

@@ -135,4 +135,20 @@ module tile_packer (
   assign result_mode  = head_entry[341:340];
   assign result_data  = {44'd0, head_entry[339:0]};
 
+  // The row before each push is held back while both entries are full. The
+  // check waits for a reset to have acted, since gate simulation starts at
+  // random.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(push && !pop && spare_valid));
+`endif
+
 endmodule

@@ -142,4 +142,22 @@ module xbar_arbiter (
     end
   end
 
+  // A skid register is refilled only after its beat has gone. The check
+  // waits for a reset to have acted, since the strip's reset registers start
+  // at random in gate simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      for (int p = 0; p < 2; p++) begin
+        skid_refill: assert (!(strip_valid[p] && skid_valid[p] && !(fire && select == 1'(p))));
+      end
+    end
+  end
+`endif
+
 endmodule

@@ -131,4 +131,20 @@ module xbar_return_local (
     end
   end
 
+  // The slice returns reads in the order it took them. The check waits for a
+  // reset to have acted, since the strip's reset registers start at random
+  // in gate simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && xb_rsp_valid && own) begin
+      return_order: assert (pending && xb_rsp_port == pending_port);
+    end
+  end
+`endif
+
 endmodule

@@ -83,4 +83,21 @@ module xbar_return_port (
     end
   end
 
+  // The bus halves are never valid together and the queue never overflows.
+  // The checks wait for a reset to have acted, since the strip's reset
+  // registers start at random in gate simulation.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      one_half: assert (!(west_valid && east_valid));
+      no_overflow: assert (!(push && count == 2'(DEPTH) && !pop));
+    end
+  end
+`endif
+
 endmodule
