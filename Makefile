@@ -16,7 +16,6 @@ include tools/reset_check.mk
 include tools/flat_timing.mk
 -include flow/layout.mk
 -include tb/bench.mk
--include eco/eco.mk
 
 .PHONY: help model ci lock function early layout-check \
 	$(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -108,7 +107,7 @@ model-test:
 	python3 -m pytest -q model/tests
 
 CI_STEPS := lock model-test function function-lanes8 unit-encoder unit-slice equiv-slice-placed early \
-	layout-check reset-check eco-bench
+	layout-check reset-check
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -131,19 +130,14 @@ SIGNOFF_FULL_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory slice-gds slice-abstract
 	$(MAKE) --no-print-directory top-gds signoff/depth_codec_bumps.toml
-	$(MAKE) --no-print-directory eco-layout build/eco/synth_depth_codec/depth_codec.v
 	mkdir -p build/signoff
 	-signoff run signoff/codec_slice.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/codec_slice > build/signoff/codec_slice.log 2>&1; \
 		tail -n 1 build/signoff/codec_slice.log
 	-signoff run signoff/depth_codec.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/depth_codec > build/signoff/depth_codec.log 2>&1; \
 		tail -n 1 build/signoff/depth_codec.log
-	-signoff run signoff/depth_codec_eco.toml -j $(SIGNOFF_FULL_JOBS) --out build/signoff/depth_codec_eco \
-		> build/signoff/depth_codec_eco.log 2>&1; tail -n 1 build/signoff/depth_codec_eco.log
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-own-checks
 	tail -n 1 build/signoff/codec_slice.log | grep -q '^SIGNOFF PASS'
 	tail -n 1 build/signoff/depth_codec.log | grep -q '^SIGNOFF PASS'
-	tail -n 1 build/signoff/depth_codec_eco.log | grep -q '^SIGNOFF PASS'
 
 # The project's own checks of what sign-off does not judge
 own-checks: reset-check scan-check-top bist-check-top flat-timing unit-ir spare-tables spare-check-bad
@@ -235,37 +229,30 @@ unit-ir-bad:
 	grep -q 'UNIT IR FAIL: .*no drop figure for VSS' build/checks/unit-ir-bad.log
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF of each corner, the SDC of every mode
-# and a manifest of sizes and SHA-256 sums. The top is the metal ECO's routed top (eco/eco.mk), whose
-# netlist and wires come from its own flat extraction.
+# and a manifest of sizes and SHA-256 sums
 HANDOFF := build/handoff
 MODES := func shift capture bist
 HANDOFF_SDCS := $(foreach level,codec_slice depth_codec,$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc))
-HANDOFF_FLAT := $(ECO_CHECKS)/flat
 
-$(ECO_BUILD)/depth_codec.lef: flow/abstract.tcl $(ECO_BUILD)/10_eco.odb
-	$(eco_env) STAGE=10_eco $(PNR) -exit $< > $(ECO_BUILD)/abstract.log 2>&1 \
-		|| { tail -30 $(ECO_BUILD)/abstract.log; exit 1; }
+$(TOP_BUILD)/depth_codec.lef: flow/abstract.tcl $(TOP_BUILD)/10_eco.odb
+	$(top_env) STAGE=10_eco $(PNR) -exit $< > $(TOP_BUILD)/abstract.log 2>&1 \
+		|| { tail -30 $(TOP_BUILD)/abstract.log; exit 1; }
 
 $(HANDOFF)/sdc/codec_slice_%.sdc: constraints/codec_slice/%.sdc flow/handoff_sdc.tcl $(SLICE_BUILD)/10_eco.odb
 	mkdir -p $(dir $@)
 	$(slice_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-$(HANDOFF)/sdc/depth_codec_%.sdc: constraints/depth_codec/%.sdc flow/handoff_sdc.tcl $(ECO_BUILD)/10_eco.odb
+$(HANDOFF)/sdc/depth_codec_%.sdc: constraints/depth_codec/%.sdc flow/handoff_sdc.tcl $(TOP_BUILD)/10_eco.odb
 	mkdir -p $(dir $@)
-	$(eco_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	$(top_env) MODE_SDC=$< OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-.PHONY: eco-flat-extract
-eco-flat-extract: $(ECO_BUILD)/10_eco.odb
-	$(MAKE) --no-print-directory TOP_BUILD=$(ECO_BUILD) FLAT_DIR=$(HANDOFF_FLAT) flat-extract
-
-handoff: slice-gds slice-abstract $(ECO_BUILD)/depth_codec.gds $(ECO_BUILD)/depth_codec.lef eco-flat-extract \
-  $(HANDOFF_SDCS)
+handoff: slice-gds top-gds slice-abstract flat-extract $(TOP_BUILD)/depth_codec.lef $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF)/codec_slice $(HANDOFF)/depth_codec
 	mkdir -p $(HANDOFF)/codec_slice $(HANDOFF)/depth_codec
 	cp $(SLICE_BUILD)/codec_slice.gds $(SLICE_BUILD)/codec_slice.lef $(SLICE_BUILD)/codec_slice_*.lib $(HANDOFF)/codec_slice/
-	cp $(ECO_BUILD)/depth_codec.gds $(ECO_BUILD)/depth_codec.lef $(HANDOFF)/depth_codec/
+	cp $(TOP_BUILD)/depth_codec.gds $(TOP_BUILD)/depth_codec.lef $(HANDOFF)/depth_codec/
 	for level in codec_slice depth_codec; do \
-		cp $(HANDOFF_FLAT)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
-		for corner in slow typical fast; do cp $(HANDOFF_FLAT)/$$level/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+		cp $(FLAT_DIR)/$$level/netlist.v $(HANDOFF)/$$level/$$level.v; \
+		for corner in slow typical fast; do cp $(FLAT_DIR)/$$level/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
 		for mode in $(MODES); do cp $(HANDOFF)/sdc/$${level}_$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
 	cd $(HANDOFF) && for file in $$(find codec_slice depth_codec -type f | sort); do \
