@@ -98,12 +98,6 @@ set clock_max_skew 25
 set leaf_macros {fakeram_*}
 set hold_margin 10
 
-# The response queue's head gate takes its enable from xb_rsp_ready through
-# one gate, and it is clocked about 100 ps ahead of the registers, so the
-# port's path kept 58 ps where it needs 57. A buffer ahead of its clock pin
-# moves the gate and its branch later by its delay.
-set clock_gate_delays {u_queue.u_head_gate.u_icg BUFx2_ASAP7_75t_SL}
-
 # post-route ECO
 set eco_rounds 3
 set eco_setup_margin 5
