@@ -32,12 +32,11 @@ group on the east edge, level with the strip. The west edge carries the
 AXI4-Lite port, the TAP, both resets, ``clk_div_phase``, ``scan_en`` and the
 top's own eight chains, with ``core_clk`` at its south end. The pins of
 ``axil_araddr[1:0]``, ``axil_awaddr[1:0]`` and ``axil_wdata[3]`` are not
-read, as the register map allows, and neither is ``axil_wstrb`` in metal
-revision 0x00. They still need a driver. The AXI4-Lite pins stand side by
-side facing the register file at the west end of the strip, 207.6 to
-217.0 um up the west edge in the base layout of release 1.3, and the unread
-pins lie among them, each on a kept buffer of its own. In release 1.2,
-``axil_wstrb`` lay in the southwest corner.
+read, as the register map allows. They still need a driver. The AXI4-Lite
+pins stand side by side facing the register file at the west end of the
+strip, 207.6 to 217.0 um up the west edge in the base layout of release 1.3,
+and the unread pins lie among them, each on a kept buffer of its own. In
+release 1.2, ``axil_wstrb`` lay in the southwest corner.
 
 The tables below are generated from the routed top by ``scripts/pin_map.py``
 and name the layout that they were read from.
@@ -177,27 +176,44 @@ meet only the shift budget.
 Resets
 ------
 
-``core_rst_n`` and ``axil_rst_n`` each pass through two plain flops on their
-own clock, so both assertion and release are synchronous and an asynchronous
-source is safe. Their clocks must run while they are asserted. In scan and
-capture the synchronizers are bypassed and the tester drives each reset
-directly, which is why both pins also carry the budgets above. The TAP's flops
-take ``jtag_trst_n`` directly as an asynchronous clear.
+``core_rst_n`` passes through two plain flops on ``core_clk``, so both its
+assertion and its release are synchronous. It must last at least two core
+cycles, or three from a source that is not synchronous to ``core_clk``, and
+an asynchronous source is safe at that length. The third cycle is needed
+because ``CONTROL``, ``DEPTH_BASE`` and ``MODE_BASE`` sit on ``axil_clk``,
+which has every other core edge. A shorter asynchronous pulse can leave the
+synchronizer low for a single core cycle with no ``axil_clk`` edge in it, and
+those registers then keep their values while the rest of the core is reset.
+
+``axil_rst_n`` is synchronous to ``axil_clk``, as AXI4's ARESETn is. The
+AXI4-Lite interface takes it at the first ``axil_clk`` edge that samples it
+low, and its release passes through two flops on ``axil_clk``, so the release
+may be asynchronous. The interface's behaviour at both edges is given in the
+*Depth codec interface*, section *AXI4-Lite registers*.
+
+Both clocks must run while a reset is asserted. In scan and capture the
+synchronizers are bypassed and the tester drives each reset directly, which
+is why both pins also carry the budgets above. The TAP's flops take
+``jtag_trst_n`` directly as an asynchronous clear.
 
 ===============  ========================================================  ============================
 reset alone      effect                                                    must last
 ===============  ========================================================  ============================
-``core_rst_n``   Every core register is cleared, with tags invalid         at least two core cycles
-                 (dirty tiles are lost), transfers and returns in flight
-                 dropped, credits zero, ``link_up`` low, counters and
-                 the configuration registers cleared. The depth-test
+``core_rst_n``   Every core register is cleared, with tags invalid         at least two core cycles, or
+                 (dirty tiles are lost), transfers and returns in flight   three from a source that is
+                 dropped, credits zero, ``link_up`` low, counters and      not synchronous to
+                 the configuration registers cleared. The depth-test       ``core_clk``
                  ports are not ready. An AXI4-Lite access in flight
-                 completes, and a write while the core is in reset has
-                 no effect. After release each slice clears its mode
-                 cache for 256 cycles with its ports not ready.
-``axil_rst_n``   The AXI4-Lite interface is cleared and accepts nothing.   one ``axil_clk`` cycle (two
-                 The configuration registers keep their values and         core cycles), since it is
-                 depth traffic goes on.                                    sampled on ``axil_clk``
+                 completes, and a write that lands while the
+                 configuration registers are in reset has no effect.
+                 After release each slice clears its mode cache for 256
+                 cycles with its ports not ready.
+``axil_rst_n``   The AXI4-Lite interface is cleared and accepts nothing,   at least one ``axil_clk``
+                 and requests and responses that it held are dropped.      cycle (two core cycles) from
+                 The configuration registers keep their values and         a source synchronous to
+                 depth traffic goes on.                                    ``axil_clk``, or two
+                                                                           ``axil_clk`` cycles from a
+                                                                           source whose fall is not
 ``jtag_trst_n``  The TAP goes to Test-Logic-Reset with IDCODE selected     no clock needed, but the
                  and the test control register cleared, which leaves       release is timed against
                  every test mode and aborts a BIST run. After an aborted   TCK
@@ -235,13 +251,15 @@ cycles. The workload testbench measured 15.99 cycles a tile, so
 of 64. With all eight slices flushing at once, the unit writes back a tile
 every two core cycles, or 530 million tiles a second. A flush of full dirty
 caches (32 tiles a slice) thus takes about 512 core cycles, about 0.48 us,
-before its last writes drain, and the GPU should allow that much at the end
-of a pass. During it each memory-fabric port carries a two-plane tile's three
-beats and its one-byte mode write every 16 cycles.
+until its last write has left the unit, and the GPU should allow that much at
+the end of a pass. During it each memory-fabric port carries a two-plane
+tile's three beats and its one-byte mode write every 16 cycles. Writes have
+no response, so when memory holds them is decided by the fabric's own order.
 
 Depth-test hits do not depend on the lane count. A write that evicts a dirty
 two-plane victim waits for the victim's last row, so it takes about 34
-cycles instead of the 25 of eight lanes. The figures of every kind of
+cycles instead of the 25 of eight lanes. These are the slice's figures, and
+a depth-test port sees about four cycles more. The figures of every kind of
 transfer are in the *Depth codec specification*, section *Rate*. A build
 with eight lanes halves the encoding time, but only the four-lane build is
 laid out.
@@ -250,9 +268,10 @@ Software
 --------
 
 Software clears the mode table (every tile raw) and sets both base addresses
-before it sets ``CONTROL[0]``. A flush covers every depth-test beat accepted
-before the ``COMMAND`` write. A BIST run invalidates every tile without
-writing it back, so software flushes first.
+before it sets ``CONTROL[0]``. It changes them only with ``CONTROL[0]`` low
+and no tile cached, after a flush and an invalidate. A flush covers every
+depth-test beat accepted before the ``COMMAND`` write. A BIST run
+invalidates every tile without writing it back, so software flushes first.
 
 The read-only ``CONFIG`` register at offset 0x20 gives the encoder lane count
 of every slice in bits [3:0]. It is a constant of the build and reads 4 in
@@ -260,15 +279,12 @@ this one, so a driver can take the flush time of a tile as 64 /
 ``CONFIG[3:0]`` cycles rather than assume a lane count. The register is defined in the
 *Depth codec interface*, section *AXI4-Lite registers*.
 
-The low byte of the ``ID`` register is the unit's metal revision. It reads
-0x00 in the base revision, which ignores the AXI4-Lite write strobes and
-updates the whole register on every write, and 0x01 in the revision that
-honours them, made by a change of metal alone on the same base layers. A
-driver that writes single bytes reads ``ID[7:0]`` first and, on revision
-0x00, writes whole registers instead (read, modify, write). The TAP's IDCODE
-is 0x10DC_0001 in both revisions, so only the register bus tells them apart.
-The byte lanes of each register are given in the *Depth codec interface*,
-section *Write strobes*.
+The ``ID`` register reads 0x0DC0_0200. Its bits [15:8] are the base-layer
+revision (0x02) and its low byte the metal revision (0x00), which a change of
+metal alone can set. The TAP's IDCODE is 0x10DC_0001 in every revision, so
+only the register bus tells revisions apart. The unit honours the AXI4-Lite
+write strobes, so a driver can write single bytes. The byte lanes of each
+register are given in the *Depth codec interface*, section *Write strobes*.
 
 Test access
 -----------
@@ -318,11 +334,11 @@ Spare cells and metal revision
 ------------------------------
 
 Both levels carry spare cells for fixes made by a change of metal alone,
-and the top's ``ID[7:0]`` reads which metal revision a part is. Revision
-0x01 is the first such change. The design is in the *Depth codec
-specification*, sections *Spare cells*, *Unread inputs*, *Metal revision*
-and *Metal ECO*, and the figures below come from the base layouts of
-release 1.3 and the ECO of revision 0x01.
+and the top's ``ID[7:0]`` reads which metal revision a part is. The design
+is in the *Depth codec specification*, sections *Spare cells*, *Unread
+inputs*, *Metal revision* and *Metal ECO*. The figures below come from the
+base layouts of release 1.3 and from revision 0x01, the metal ECO on that
+base, which makes its register file honour the write strobes.
 
 The spares stand in groups among the logic, one in every 18.9 um bin that
 holds core-clock registers and one in every 75.6 um bin that holds 20 or

@@ -16,7 +16,8 @@ port                       dir   width  description
 ``core_clk``               in    1      core clock, 1.06 GHz
 ``core_rst_n``             in    1      core reset, active low
 ``clk_div_phase``          in    1      high on alternate core cycles
-``axil_rst_n``             in    1      AXI4-Lite reset, active low
+``axil_rst_n``             in    1      AXI4-Lite reset, active low, on
+                                        ``axil_clk``
 ``dtN_req_valid``          in    1      request beat valid (N = 0, 1)
 ``dtN_req_ready``          out   1      request beat accepted
 ``dtN_req_op``             in    1      0 read tile, 1 write tile
@@ -61,14 +62,17 @@ Each port carries tile transfers. A read is one request beat with
 request beats with ``req_op`` = 1 and ``req_row`` 0 to 7 in order, and always
 replaces the whole tile. The eight beats of a write are consecutive on their
 port: no beat of another transfer of that port comes between them, although
-the port may leave idle cycles. A transfer to a tile address whose slice is
-busy waits at the port, and ``req_ready`` stays low while the core is in
+the port may leave idle cycles. A port may accept a transfer to a busy slice
+and hold it in the crossbar until the slice takes it, so acceptance does not
+set its order against the other port's transfers (see *Ordering*). Further
+transfers wait at the port. ``req_ready`` stays low while the core is in
 reset, while a slice clears its mode cache and while BIST is enabled.
 
 A read is answered by eight return beats on the same port, rows 0 to 7 in
 order and consecutive on the port, each carrying the tile address. A write is
 not answered. Reads to different slices may return in any order, so the
-requester matches return beats by their tile address.
+requester matches return beats by their tile address. A return beat stays
+valid, with its tile, row and data unchanged, until it is accepted.
 
 The requester must accept return beats whether or not it can send requests,
 and must send a read only when it has room for all eight of its rows. A
@@ -118,7 +122,9 @@ response buffer has room for all the beats that it has asked for. The fabric
 keeps the order of all requests of one port, so a read after a write to the
 same address returns the written data.
 
-``link_up`` is low while the slice is in reset. When it falls, the fabric
+``link_up`` is low while the slice is in reset. It falls and rises six core
+cycles after ``core_rst_n`` does, or four in shift and capture, where the
+synchronizer is bypassed. When it falls, the fabric
 cancels the responses and the credits of every earlier request, including
 responses that memory returns after ``link_up`` has risen again. Writes that
 the fabric had accepted before the fall are still performed. When it rises,
@@ -130,13 +136,14 @@ AXI4-Lite registers
 
 The registers sit on ``axil_clk``. Every access is 32 bits wide and every
 response is OKAY. An address that is not listed reads as zero and ignores
-writes. Whether ``wstrb`` is honoured depends on the metal revision, as given
-under *Write strobes* below.
+writes. Bits outside a register's fields read as zero. The byte lanes that
+a write updates are given under *Write strobes* below.
 
 ======  ==================  ====  ==========================================
 offset  name                type  fields
 ======  ==================  ====  ==========================================
-0x00    ``ID``              RO    [31:8] 0x0DC0_01, [7:0] metal revision
+0x00    ``ID``              RO    [31:16] 0x0DC0, [15:8] base-layer
+                                  revision, [7:0] metal revision
 0x04    ``CONTROL``         RW    [0] enable: slices accept depth traffic
 0x08    ``DEPTH_BASE``      RW    [31:8] base of the tile slots
 0x0C    ``MODE_BASE``       RW    [31:4] base of the mode table
@@ -148,28 +155,63 @@ offset  name                type  fields
 0x20    ``CONFIG``          RO    [3:0] encoder lanes of every slice, 8 or 4
 ======  ==================  ====  ==========================================
 
-``CONTROL``, ``DEPTH_BASE`` and ``MODE_BASE`` are reset by the core reset,
-not by ``axil_rst_n``, and a core reset must last at least two core cycles.
-While the core is in reset, writes to them have no effect.
-``COUNTER_SELECT`` is reset by ``axil_rst_n``. With ``CONTROL[0]`` low the
-depth-test ports close at the next transfer boundary. ``STATUS`` and
-``COUNTER_VALUE`` show the slices' state two core cycles late. ``CONFIG`` is
-a constant of the build, so software and testbenches read the lane count
-from the built unit, where no RTL parameter is left to inspect. The write
-address is taken before the write data, and no ready depends on a valid.
+``ID`` reads 0x0DC0_0200, which is base-layer revision 0x02 with metal
+revision 0x00. The metal revision comes from tie cells, so a change of metal
+alone can set it. The TAP's IDCODE is 0x10DC_0001 in every revision.
 
-======  =====================================
+With ``CONTROL[0]`` low the depth-test ports close at the next transfer
+boundary. ``CONFIG`` is a constant of the build, so software and testbenches
+read the lane count from the built unit, where no RTL parameter is left to
+inspect. The write address is taken before the write data, and no ready
+depends on a valid.
+
+A slice reads idle in ``STATUS[7:0]`` when it holds no transfer, eviction or
+command. A transfer still held in the crossbar and return rows that the
+slice has already handed to the crossbar do not count. ``STATUS`` and
+``COUNTER_VALUE`` show the slices' state two core cycles late.
+
+``CONTROL``, ``DEPTH_BASE`` and ``MODE_BASE`` are reset by the core reset,
+not by ``axil_rst_n``. A core reset must last at least two core cycles, or
+three from a source that is not synchronous to ``core_clk``. These registers
+and ``STATUS[9]`` see the core reset four core cycles after ``core_rst_n`` on
+both edges, and a write that lands while they are in reset has no effect.
+
+``axil_rst_n`` is synchronous to ``axil_clk``, as AXI4's ARESETn is, and
+resets the bus interface and ``COUNTER_SELECT``. The interface takes it at
+the first ``axil_clk`` edge that samples it low. From that edge ``bvalid``
+and ``rvalid`` are low, and every request held before is dropped. The
+release passes through two flops on ``axil_clk``, so the ports take no
+request until the fourth ``axil_clk`` edge that samples ``axil_rst_n`` high,
+and ``awready``, ``wready`` and ``arready`` stay low until then. A request
+raised right after the reset waits for that edge and is then answered. The
+reset must last at least one ``axil_clk`` cycle (two core cycles) from a
+source synchronous to ``axil_clk``, and at least two ``axil_clk`` cycles
+from a source whose fall is not. Its release may be asynchronous, since it
+passes through the two flops.
+
+``COUNTER_SELECT`` picks the counter that ``COUNTER_VALUE`` reads, from the
+table below. A read of ``COUNTER_VALUE`` taken within two ``axil_clk``
+cycles after the data of a ``COUNTER_SELECT`` write was accepted is answered
+once the newly selected counter has arrived, so its ``rvalid`` comes up to
+two ``axil_clk`` cycles later than that of other reads. Every read issued
+after the write's response therefore returns the selected counter.
+
+======  ====================================================
 index   counter
-======  =====================================
+======  ====================================================
 0       read hits
 1       read misses
 2       tile writes
 3       one-plane write-backs
 4       two-plane write-backs
 5       raw write-backs
-6       mode-cache misses
+6       mode-cache misses (mode entries fetched from memory)
 7       decode errors (mode ``2'b11``)
-======  =====================================
+======  ====================================================
+
+A victim's mode update that finds its group absent from the mode cache is not
+counted as a miss. Only a core reset clears the counters, and an invalidate
+and a BIST run leave them.
 
 Flush and invalidate
 ~~~~~~~~~~~~~~~~~~~~
@@ -179,24 +221,23 @@ A flush covers every depth-test beat accepted before the write to
 started transfers finish and the crossbar drain, and then tells every slice
 to flush. A slice finishes the transfers it holds, then writes back every
 dirty tile and marks it clean; tiles stay valid. An invalidate drains the same
-way, then drops every tile without writing it back and clears the mode cache.
-A ``COMMAND`` write with both bits set flushes and then invalidates.
-``STATUS[8]`` is high from the ``COMMAND`` write until every slice has
-finished, and the ports accept new transfers after it falls. A write to
-``COMMAND`` while ``STATUS[8]`` is high is ignored.
+way, then drops every tile without writing it back and clears the mode cache
+and the reference bits. A ``COMMAND`` write with both bits set flushes and
+then invalidates. ``STATUS[8]`` is high from the ``COMMAND`` write until every
+slice has finished, that is, until every write-back of a flush has been sent
+on its memory-fabric port. The ports accept new transfers after it falls.
+Rows of an earlier read may then still wait for their requester, and they
+carry the tile as it was before the command. A write to ``COMMAND`` while
+``STATUS[8]`` is high is ignored.
 
 Write strobes
 ~~~~~~~~~~~~~
 
-The unit has two metal revisions on the same base layers, and ``ID[7:0]``
-reads which one it is. Revision 0x00 (``ID`` = 0x0DC0_0100) ignores
-``wstrb``, so every write updates the whole register. Revision 0x01
-(``ID`` = 0x0DC0_0101) is made from it by a change of metal alone and honours
-the strobes. There a write updates only the fields in the byte lanes whose
-``wstrb`` bit is set, lane k being bits 8k+7 to 8k, and a ``COMMAND`` write
-with ``wstrb[0]`` low is ignored, so it starts no command. The strobes are
-taken with the write data, in the cycle in which the data is accepted. The
-fields of each lane are listed below.
+A write updates only the fields in the byte lanes whose ``wstrb`` bit is
+set, lane k being bits 8k+7 to 8k. A ``COMMAND`` write with ``wstrb[0]`` low
+is ignored, so it starts no command. The strobes are taken with the write
+data, in the cycle in which the data is accepted. The fields of each lane are
+listed below.
 
 ==================  ============  ============  ============  ============
 register            ``wstrb[0]``  ``wstrb[1]``  ``wstrb[2]``  ``wstrb[3]``

@@ -245,7 +245,7 @@ bits. It contains the units below.
 unit                 job
 ===================  =========================================================
 crossbar interface   registers request beats at the north pins, returns rows
-tag array            32 tags, fully associative, with valid, dirty and busy
+tag array            32 tags, fully associative, with valid, dirty and reference bits
 tile store           32 tiles of 8 rows on two 256x128 SRAMs, one row an address
 encoder and packer   both compressed forms of a victim, a row in one or two
                      cycles
@@ -262,14 +262,20 @@ up the tile's mode (fetching the mode entry on a mode-cache miss), reads the
 compressed tile from memory and decodes it into the tile store, returning
 rows as they are written. Because a transfer never overlaps another, no
 lookup can see a tile in the middle of its fill, and the tags need no busy
-bit. A full-tile write always goes to a clean or free way without a fill; if
-the tile was already cached, the old copy is dropped when the write starts.
+bit. A full-tile write always goes to a clean or free way without a fill. It
+takes its way by the victim rule with the tile's old copy still counted, and
+the old copy is dropped when the write starts. So on a cache whose ways are
+all dirty, a write to a cached tile first writes back one dirty tile and
+takes its way.
 
 The victim is the first invalid way, else the first clean way that has not
 been used since the reference bits were last cleared, else the first clean
-way. A dirty tile is evicted only when all 32 ways are dirty and a transfer is
-waiting, so a full dirty cache stays full until a flush. Each access sets its
-way's reference bit, and when all bits would be set the others are cleared.
+way. Each access sets its way's reference bit, and when all bits would be set
+the others are cleared. A dirty way is never the victim while a clean or
+free one is left. On a cache whose ways are all dirty, only a write or a read
+miss first writes one dirty tile back, so a full dirty cache stays full until
+a flush. A read hit needs no way, so it never waits for a write-back, even
+when every way is dirty.
 
 An eviction or a flush reads the victim's rows once, encodes them into both
 compressed forms and sends the smaller one that fits, followed by a one-byte
@@ -289,7 +295,8 @@ modes of a group in bits ``[31:0]`` (tile ``j`` in ``[2j+1:2j]``), the tag
 writes the word in place when it is present and goes to memory in every case,
 so the mode cache is never dirty. The valid bits are in the SRAM, which no
 reset clears, so after a core reset, an invalidate and a BIST run the slice
-writes all 256 words to zero (256 cycles) with its ports not ready.
+writes all 256 words to zero (256 cycles) with its ports not ready. An
+invalidate and the end of a BIST run also clear the reference bits.
 
 Rate
 ~~~~
@@ -307,13 +314,14 @@ encoder's switching power.
 In steady depth-test traffic the tile store alone would allow 16 store cycles
 a tile for a write that evicts a dirty victim and 24 for a read miss that is
 later written back. The slice serves one transfer at a time, so each transfer
-takes the cycles below. The slice's unit testbench measured the transfers,
-each in a run of 32 (16 evicting writes) with the next always waiting, and
-the workload run measured the flush as the spacing of its mode updates. Hits
-do not change with the lanes, because the decoder keeps a row a cycle. A
-write that evicts a dirty two-plane victim waits for the victim's last row,
-so four lanes add about 9 cycles to it. A read miss stays bound by the store
-and the memory latency.
+takes the cycles below. The slice's unit testbench measured the transfers at
+the slice's request pins, each in a run of 32 (16 evicting writes) with the
+next always waiting, and the workload run measured the flush as the spacing
+of its mode updates. At a depth-test port a write takes about four cycles
+more. Hits do not change with the lanes, because the decoder keeps a row a
+cycle. A write that evicts a dirty two-plane victim waits for the victim's
+last row, so four lanes add about 9 cycles to it. A read miss stays bound by
+the store and the memory latency.
 
 ==============================================  ==========  ==========
 cycles a transfer                               8 lanes     4 lanes
@@ -329,7 +337,9 @@ Hit latency
 
 A read that hits returns its first row at most 10 core cycles after its request
 beat was accepted at a depth-test port, when no other transfer contends for the
-crossbar, the slice or the return port.
+crossbar, the slice or the return port. This holds when all 32 ways are dirty
+too. The slice takes such a hit once the lookup shows it, two cycles after
+the beat reaches the slice's pins, and makes no write-back for it.
 
 Clocks
 ------
@@ -359,14 +369,17 @@ an ``axil_clk`` path always gets two core periods.
 Resets
 ------
 
-``core_rst_n`` and ``axil_rst_n`` each pass through two plain flops on their
-own clock, so both their assertion and their release are synchronous, and the
-synchronizer output is distributed as an ordinary timed path. In ``capture``
-and ``shift`` modes the synchronizer is bypassed and the reset pin drives the
-logic directly, so that the tester controls it. Every flop but the TAP's uses
-a synchronous reset, because the kit's scan flops have none. The TAP's flops
-take ``jtag_trst_n`` directly as an asynchronous reset for assertion and
-release, so the first TCK edge after release already moves the TAP.
+``core_rst_n`` passes through two plain flops on ``core_clk``, so both its
+assertion and its release are synchronous, and the synchronizer output is
+distributed as an ordinary timed path. ``axil_rst_n`` is synchronous to
+``axil_clk``, as AXI4's ARESETn is. The AXI4-Lite interface takes it at the
+first ``axil_clk`` edge that samples it low, and only its release passes
+through two flops on ``axil_clk``. In ``capture`` and ``shift`` modes the
+synchronizers are bypassed and the reset pins drive the logic directly, so
+that the tester controls them. Every flop but the TAP's uses a synchronous
+reset, because the kit's scan flops have none. The TAP's flops take
+``jtag_trst_n`` directly as an asynchronous reset for assertion and release,
+so the first TCK edge after release already moves the TAP.
 
 =================  ==========================================================
 reset alone        effect
@@ -378,8 +391,9 @@ reset alone        effect
                    and the configuration registers (enable and both base
                    addresses) cleared. The depth-test ports are not ready.
                    An AXI4-Lite access in flight completes normally; a write
-                   that lands while the core is in reset has no effect. After
-                   release each slice clears its mode cache for 256 cycles.
+                   that lands while the configuration registers are in reset
+                   has no effect. After release each slice clears its mode
+                   cache for 256 cycles.
 ``axil_rst_n``     The AXI4-Lite interface state is cleared and its ports
                    accept nothing. Configuration registers keep their values,
                    because they are reset by the core reset, so a dirty tile
@@ -433,8 +447,8 @@ all-zero and all-one words. That is 10 operations on each of 256 words, and
 a run takes 2,563 core cycles from the start pulse to the done flag (2,560
 operations, one output register and two compare stages), or 2.42 us. Each macro has a
 sticky fail flag. At the end of a run the slice invalidates its tags without
-writing anything back and clears its mode cache, so software flushes the cache
-before it starts BIST.
+writing anything back and clears its mode cache and its reference bits, so
+software flushes the cache before it starts BIST.
 
 Floorplan
 ---------
@@ -713,9 +727,8 @@ Unread inputs
 Every input port that the logic does not read gets a kept port buffer
 (``BUFx3``, dont_touch, output free) at its pin in detailed placement, so
 that a fix can take the port from the buffer's output without adding a
-cell. The slice has one, for ``test_mode``. The top has nine, for
-``axil_araddr[1:0]``, ``axil_awaddr[1:0]``, ``axil_wdata[3]`` and
-``axil_wstrb[3:0]``.
+cell. The slice has one, for ``test_mode``. The top has five, for
+``axil_araddr[1:0]``, ``axil_awaddr[1:0]`` and ``axil_wdata[3]``.
 
 A port is of use to a fix only if it lies with its interface. The AXI4-Lite
 pins therefore form one pin group in the part of the west edge that faces
@@ -732,8 +745,11 @@ The low byte of the ``ID`` register is the unit's metal revision
 bits has a ``TIEHIx1`` and a ``TIELOx1`` cell behind the wrapper
 ``metal_revision`` and takes its value from one of them, so a change of
 metal alone sets the bit by moving its wire to the other cell. The tie pairs
-are kept dont_touch through synthesis and from the floorplan on. The base
-takes every bit from its tie-low cell, so ``ID`` reads 0x0DC0_0100.
+are kept dont_touch through synthesis and from the floorplan on. The byte
+above it is the base-layer revision, 0x02. The base takes every bit of the
+metal revision from its tie-low cell, so ``ID`` reads 0x0DC0_0200. A metal
+revision would set the low byte by moving the bits that are 1 in its number
+to their tie-high cells.
 
 Budgets
 -------
@@ -823,9 +839,11 @@ Metal ECO
 
 A metal ECO changes the routed top by reconnecting spare and tie cells
 alone. No cell is added, removed, moved or resized, so the base layers stay
-as they are. Revision 0x01, which honours the AXI4-Lite write strobes
-(*Depth codec interface*, section *Write strobes*), is made in this way from
-the base's routed top (``eco/metal_eco.tcl``).
+as they are. The method is described below on revision 0x01 of the release
+1.3 base (``eco/metal_eco.tcl``). That base's register file ignores the
+AXI4-Lite write strobes, and the change makes it honour them. The base of
+base-layer revision 0x02 honours the strobes in its RTL (*Depth codec
+interface*, section *Write strobes*) and carries no metal change.
 
 The change is found in the netlist by query, because synthesis and repair
 give the gates new names in every run. Each register of the register file
