@@ -144,8 +144,90 @@ module axil_master (
     results[-completed] = 'x;
   endtask
 
+  // Edge-exact accesses. While direct is set the queue stands still and the
+  // response monitors are off, and the caller drives the channels with the
+  // tasks below, each called just after next_edge. A valid drops after its
+  // handshake. Verilator runs an intra-assignment delay in a task as a
+  // blocking delay, so next_edge samples everything first, waits out HOLD
+  // and then assigns.
+  bit          direct = 0;
+  bit          address_taken = 0;
+  bit          data_taken = 0;
+  bit          read_taken = 0;
+
+  // the response channels as sampled at the last edge
+  bit          edge_bvalid = 0;
+  bit          edge_rvalid = 0;
+  bit          write_answered = 0;
+  bit          read_answered = 0;
+  logic [31:0] edge_rdata = '0;
+
+  task automatic begin_direct();
+    wait (state == IDLE && requests.size() == 0);
+    direct = 1;
+  endtask
+
+  task automatic end_direct();
+    release_channels();
+    next_edge();
+    direct = 0;
+  endtask
+
+  task automatic next_edge();
+    bit address_now;
+    bit data_now;
+    bit read_now;
+
+    do @(posedge clk); while (!axil_edge);
+    address_now = awvalid && awready;
+    data_now = wvalid && wready;
+    read_now = arvalid && arready;
+    edge_bvalid = bvalid;
+    edge_rvalid = rvalid;
+    write_answered = bvalid && bready;
+    read_answered = rvalid && rready;
+    edge_rdata = rdata;
+    if (address_now) address_taken = 1;
+    if (data_now) data_taken = 1;
+    if (read_now) read_taken = 1;
+
+    #HOLD;
+    if (address_now) awvalid = 1'b0;
+    if (data_now) wvalid = 1'b0;
+    if (read_now) arvalid = 1'b0;
+  endtask
+
+  task automatic present_write(input logic [7:0] address, input logic [31:0] data);
+    awvalid = 1'b1;
+    awaddr = address;
+    wvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    address_taken = 0;
+    data_taken = 0;
+  endtask
+
+  task automatic present_read(input logic [7:0] address);
+    arvalid = 1'b1;
+    araddr = address;
+    read_taken = 0;
+  endtask
+
+  task automatic response_ready(input bit write_ready, input bit read_ready);
+    bready = write_ready;
+    rready = read_ready;
+  endtask
+
+  task automatic release_channels();
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b0;
+    rready = 1'b0;
+  endtask
+
   always @(posedge clk) begin
-    if (axil_edge) begin
+    if (axil_edge && !direct) begin
       if (checking && state != RESPONSE && state != WRITE && state != PAIR_WRITE_HELD && bvalid) begin
         fail("axil: write response without a write");
       end
@@ -326,7 +408,10 @@ module axil_master (
 
   // A response, once valid, holds its valid and payload until it is taken
   always @(posedge clk) begin
-    if (axil_edge) begin
+    if (axil_edge && direct) begin
+      rdata_waiting = 0;
+      bresp_waiting = 0;
+    end else if (axil_edge) begin
       if (checking && rdata_waiting && (!rvalid || rdata !== rdata_seen)) begin
         fail($sformatf("axil: read data %h changed to %h (valid %b) before rready", rdata_seen, rdata, rvalid));
       end

@@ -181,6 +181,16 @@ module depth_codec_tb;
                         mf3_link_up, mf2_link_up, mf1_link_up, mf0_link_up};
   wire [7:0] fabric_request = {mf7_req_valid, mf6_req_valid, mf5_req_valid, mf4_req_valid,
                                mf3_req_valid, mf2_req_valid, mf1_req_valid, mf0_req_valid};
+  wire [7:0] fabric_write = {mf7_req_write, mf6_req_write, mf5_req_write, mf4_req_write,
+                             mf3_req_write, mf2_req_write, mf1_req_write, mf0_req_write};
+
+  // fabric writes of one watched slice
+  int watched_slice = -1;
+  int watched_writes = 0;
+
+  always @(posedge core_clk) begin
+    if (watched_slice >= 0 && fabric_request[watched_slice] && fabric_write[watched_slice]) watched_writes++;
+  end
 
   // ---------------------------------------------------------------------
   // Reset domains and their rules
@@ -237,6 +247,16 @@ module depth_codec_tb;
         idle_in_bist: assert (!dt0_req_ready && !dt1_req_ready && fabric_request == 0)
           else fail("depth-test or fabric port active while BIST is enabled");
       end
+    end
+  end
+
+  // The interface takes its reset at the first axil_clk edge that samples
+  // the pin low, so no handshake may complete at such an edge
+  always @(posedge core_clk) begin
+    if (checks_on && axil_edge && !axil_rst_n) begin
+      if (axil_awvalid && axil_awready) fail("axil: write address taken at an axil_clk edge that samples axil_rst_n low");
+      if (axil_wvalid && axil_wready) fail("axil: write data taken at an axil_clk edge that samples axil_rst_n low");
+      if (axil_arvalid && axil_arready) fail("axil: read address taken at an axil_clk edge that samples axil_rst_n low");
     end
   end
 
@@ -821,6 +841,66 @@ module depth_codec_tb;
     check_counters(0);
   endtask
 
+  // A read hit on a slice whose 32 ways all hold dirty tiles needs no way, so
+  // it must neither start a write-back nor wait for one. The tiles are all of
+  // one format, which the victim then has.
+  task automatic dirty_hit(input int slice, input bit raw);
+    string       kind = raw ? "raw" : "two-plane";
+    int          first = raw ? 1200 : 1100;
+    int          reads_before;
+    int          waited = 0;
+    int          polls = 0;
+    logic [31:0] status;
+
+    invalidate_and_check();
+    for (int i = 0; i < 32; i++) begin
+      push(i % 2, 1, tile_of(slice, first + i), raw ? random_raw_tile() : strict_two_plane_tile());
+    end
+    wait_quiet();
+    do begin
+      read_register(REG_STATUS, status);
+      if (++polls == 50) begin
+        fail($sformatf("slice %0d: STATUS never shows it idle with 32 dirty tiles", slice));
+        break;
+      end
+    end while (!status[slice]);
+    core_cycles(20);
+
+    watched_writes = 0;
+    watched_slice = slice;
+    reads_before = u_port0.reads_done;
+    push(0, 0, tile_of(slice, first + 13));
+    while (u_port0.reads_done == reads_before && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    watched_slice = -1;
+    if (u_port0.reads_done == reads_before) begin
+      fail($sformatf("slice %0d: read hit with 32 dirty %s tiles not returned within 4000 cycles", slice, kind));
+    end else begin
+      $display("NOTE slice %0d: read hit with 32 dirty %s tiles returned after %0d cycles", slice, kind,
+               u_port0.last_latency);
+      if (watched_writes != 0) begin
+        fail($sformatf("slice %0d: read hit with 32 dirty %s tiles made %0d fabric writes before its last row", slice,
+                       kind, watched_writes));
+      end
+      if (u_port0.last_latency > 10) begin
+        fail($sformatf("slice %0d: read hit with 32 dirty %s tiles returned its first row %0d cycles after the request beat, above 10",
+                       slice, kind, u_port0.last_latency));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // The invalidate at the start of each case drops the last one's tiles
+  task automatic test_dirty_hit();
+    power_on();
+    dirty_hit(6, 1);
+    dirty_hit(6, 0);
+    flush_and_check();
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------------
   // Core reset: with a fill and a raw eviction in flight, shorter than the
   // memory latency, and during AXI4-Lite accesses
@@ -1136,6 +1216,299 @@ module depth_codec_tb;
     flush_and_check();
     check_counters();
     check_status_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // AXI4-Lite reset of one to three cycles: a response held across it, and
+  // accesses presented as soon as it ends
+
+  function automatic string edge_list(int edges [$]);
+    string text;
+    if (edges.size() == 1) return $sformatf("edge %0d", edges[0]);
+    text = $sformatf("edges %0d", edges[0]);
+    for (int i = 1; i < edges.size() - 1; i++) text = {text, $sformatf(", %0d", edges[i])};
+    return {text, $sformatf(" and %0d", edges[edges.size() - 1])};
+  endfunction
+
+  function automatic string taken_or_not(bit taken);
+    string text;
+    text = "not taken";
+    if (taken) text = "taken";
+    return text;
+  endfunction
+
+  // Called just after an axil_clk edge, so the next edge samples the pin low
+  task automatic axil_reset_fall();
+    @(negedge core_clk);
+    axil_rst_n = 0;
+  endtask
+
+  task automatic axil_reset_rise();
+    @(negedge core_clk);
+    axil_rst_n = 1;
+  endtask
+
+  // The response is valid and held with its ready low when the reset comes.
+  // The master, reset with the unit, raises the ready after the first edge
+  // that samples the pin high, and must never see that response again.
+  task automatic held_response_reset(input bit write, input int length);
+    string what = write ? "write response" : "read data";
+    int    waited = 0;
+    int    high_edges [$];
+    int    taken = 0;
+    bit    valid;
+
+    u_axil.begin_direct();
+    u_axil.next_edge();
+    if (write) u_axil.present_write(REG_COUNTER_SELECT, 32'h0000_0025);
+    else u_axil.present_read(REG_DEPTH_BASE);
+    do begin
+      u_axil.next_edge();
+      valid = write ? u_axil.edge_bvalid : u_axil.edge_rvalid;
+      waited++;
+    end while (!valid && waited < 16);
+    if (!valid) begin
+      fail($sformatf("axil: %s to hold across a reset never came", what));
+      u_axil.end_direct();
+      return;
+    end
+
+    axil_reset_fall();
+    repeat (length) u_axil.next_edge();
+    axil_reset_rise();
+    for (int k = 1; k <= 6; k++) begin
+      u_axil.next_edge();
+      if (write ? u_axil.edge_bvalid : u_axil.edge_rvalid) begin
+        high_edges.push_back(k);
+        if ((write ? u_axil.write_answered : u_axil.read_answered) && taken == 0) taken = k;
+      end
+      if (k == 1) u_axil.response_ready(write, !write);
+    end
+    if (high_edges.size() != 0) begin
+      string by_master;
+      if (taken != 0) by_master = $sformatf(", and the master took it at edge %0d", taken);
+      fail($sformatf("axil: %s from before a %0d-cycle AXI4-Lite reset still valid at axil_clk %s after the reset%s",
+                     what, length, edge_list(high_edges), by_master));
+    end
+    u_axil.end_direct();
+  endtask
+
+  // The master presents a DEPTH_BASE write or read just after edge `present`
+  // of the reset, counted from its first low edge, and the unit must answer
+  // it within 16 axil_clk cycles. Edge 2 is the earliest that AXI4 allows
+  // after a one-cycle reset; after a three-cycle one the valid is already up
+  // in the reset's last cycle, where it must wait.
+  task automatic access_after_axil_reset(input bit write, input int length, input int present,
+                                         input logic [31:0] expected);
+    string       what = write ? "DEPTH_BASE write" : "DEPTH_BASE read";
+    string       taken;
+    bit          answered = 0;
+    logic [31:0] value = 'x;
+
+    u_axil.begin_direct();
+    u_axil.next_edge();
+    axil_reset_fall();
+    for (int k = 1; k <= present + 16 && !answered; k++) begin
+      u_axil.next_edge();
+      if (k > present) begin
+        if (write && u_axil.write_answered) answered = 1;
+        if (!write && u_axil.read_answered) begin
+          answered = 1;
+          value = u_axil.edge_rdata;
+        end
+      end
+      if (k == present) begin
+        if (write) u_axil.present_write(REG_DEPTH_BASE, expected);
+        else u_axil.present_read(REG_DEPTH_BASE);
+        u_axil.response_ready(write, !write);
+      end
+      if (k == length) axil_reset_rise();
+    end
+
+    if (write) taken = {"address ", taken_or_not(u_axil.address_taken), ", data ", taken_or_not(u_axil.data_taken)};
+    else taken = {"address ", taken_or_not(u_axil.read_taken)};
+    if (!answered) begin
+      fail($sformatf("axil: %s presented after edge %0d of a %0d-cycle AXI4-Lite reset not answered within 16 axil_clk cycles (%s)",
+                     what, present, length, taken));
+
+      // a longer reset with nothing presented clears what the unit still holds
+      u_axil.release_channels();
+      u_axil.next_edge();
+      axil_reset_fall();
+      repeat (3) u_axil.next_edge();
+      axil_reset_rise();
+      repeat (4) u_axil.next_edge();
+    end else if (write ? !(u_axil.address_taken && u_axil.data_taken) : !u_axil.read_taken) begin
+      fail($sformatf("axil: %s presented after edge %0d of a %0d-cycle AXI4-Lite reset answered before its handshakes (%s)",
+                     what, present, length, taken));
+    end
+    u_axil.end_direct();
+
+    if (answered && write) begin
+      read_register(REG_DEPTH_BASE, value);
+      if (value != expected) begin
+        fail($sformatf("axil: DEPTH_BASE reads %h after its write right after a %0d-cycle AXI4-Lite reset, expected %h",
+                       value, length, expected));
+      end
+    end else if (answered && value != expected) begin
+      fail($sformatf("axil: DEPTH_BASE read right after a %0d-cycle AXI4-Lite reset gives %h, expected %h", length,
+                     value, expected));
+    end
+  endtask
+
+  task automatic test_axil_reset_timing();
+    logic [31:0] value;
+
+    power_on();
+
+    for (int length = 1; length <= 2; length++) begin
+      held_response_reset(1, length);
+      held_response_reset(0, length);
+    end
+
+    for (int length = 1; length <= 3; length++) begin
+      for (int present = 2; present <= length + 1; present += 2) begin
+        access_after_axil_reset(1, length, present, 32'hC0DE_0000 | (length << 12) | (present << 8));
+        read_register(REG_DEPTH_BASE, value);
+        access_after_axil_reset(0, length, present, value);
+      end
+    end
+
+    u_axil.write(REG_DEPTH_BASE, memory_image::depth_base);
+    u_axil.expect_read(REG_DEPTH_BASE, memory_image::depth_base);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // COUNTER_VALUE read as soon as the COUNTER_SELECT write is answered
+
+  logic [31:0] counter_known [8][8];
+
+  // Names the counter that a wrong value belongs to, the mixes of the old
+  // and new selection first
+  function automatic string counter_holding(logic [31:0] value, int slice, int index, int last_slice, int last_index);
+    if (value == counter_known[slice][last_index]) return $sformatf("slice %0d counter %0d", slice, last_index);
+    if (value == counter_known[last_slice][index]) return $sformatf("slice %0d counter %0d", last_slice, index);
+    if (value == counter_known[last_slice][last_index]) return $sformatf("slice %0d counter %0d", last_slice, last_index);
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (value == counter_known[s][k]) return $sformatf("slice %0d counter %0d", s, k);
+      end
+    end
+    return "no counter";
+  endfunction
+
+  // The write's response is held for `hold` edges, and arvalid rises just
+  // after the edge that takes it
+  task automatic select_then_read(input int slice, input int index, input int hold, output logic [31:0] value);
+    int held = 0;
+    int waited = 0;
+
+    value = 'x;
+    u_axil.begin_direct();
+    u_axil.next_edge();
+    u_axil.present_write(REG_COUNTER_SELECT, (index << 4) | slice);
+    u_axil.response_ready(hold == 0, 0);
+    forever begin
+      u_axil.next_edge();
+      if (u_axil.write_answered) break;
+      if (u_axil.edge_bvalid) begin
+        held++;
+        if (held == hold) u_axil.response_ready(1, 0);
+      end
+      waited++;
+      if (waited == 16) begin
+        fail($sformatf("axil: COUNTER_SELECT write of slice %0d, counter %0d not answered within 16 axil_clk cycles",
+                       slice, index));
+        u_axil.end_direct();
+        return;
+      end
+    end
+
+    u_axil.present_read(REG_COUNTER_VALUE);
+    u_axil.response_ready(0, 1);
+    waited = 0;
+    forever begin
+      u_axil.next_edge();
+      if (u_axil.read_answered) break;
+      waited++;
+      if (waited == 16) begin
+        fail("axil: COUNTER_VALUE read not answered within 16 axil_clk cycles");
+        u_axil.end_direct();
+        return;
+      end
+    end
+    value = u_axil.edge_rdata;
+    u_axil.end_direct();
+  endtask
+
+  task automatic test_counter_select();
+    int          pairs [12][2] = '{'{2, 6}, '{5, 1}, '{0, 2}, '{6, 0}, '{3, 4}, '{7, 1},
+                                   '{1, 5}, '{4, 2}, '{2, 0}, '{6, 3}, '{0, 6}, '{5, 2}};
+    int          last_slice = 7;
+    int          last_index = 7;
+    int          checked = 0;
+    logic [31:0] value;
+
+    power_on();
+
+    // Counts that differ between slices and counters: s + 2 misses, two to a
+    // mode group, 2s + 1 writes of mixed formats, 3s + 1 hits, then a flush.
+    // The tiles lie above those of the other cases in the run.
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < s + 2; i++) begin
+        int tile = tile_of(s, 2048 + 16 * (i / 2) + i % 2);
+        memory_image::preload(tile, 8'h01, encode(random_plane_tile()).bits);
+        scoreboard::base.delete(tile);
+        push(s % 2, 0, tile);
+      end
+      for (int i = 0; i <= 2 * s; i++) begin
+        case (i % 3)
+          0:       push((s + 1) % 2, 1, tile_of(s, 2048 + 16 * i + 8), random_plane_tile());
+          1:       push((s + 1) % 2, 1, tile_of(s, 2048 + 16 * i + 8), strict_two_plane_tile());
+          default: push((s + 1) % 2, 1, tile_of(s, 2048 + 16 * i + 8), random_raw_tile());
+        endcase
+      end
+    end
+    wait_quiet();
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i <= 3 * s; i++) push(i % 2, 0, tile_of(s, 2048 + 16 * (i % (2 * s + 1)) + 8));
+    end
+    wait_quiet();
+    flush_and_check();
+
+    // every counter through settled selections, against the model
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 8; k++) begin
+        u_axil.write(REG_COUNTER_SELECT, (k << 4) | s);
+        core_cycles(8);
+        read_register(REG_COUNTER_VALUE, counter_known[s][k]);
+        if (counter_known[s][k] != 32'(counter_model::expected(s, k))) begin
+          fail($sformatf("slice %0d counter %0d reads %0d, expected %0d", s, k, counter_known[s][k],
+                         counter_model::expected(s, k)));
+        end
+      end
+    end
+
+    // each selection holds another value than the last one and than both
+    // mixes of the two
+    foreach (pairs[i]) begin
+      int slice = pairs[i][0];
+      int index = pairs[i][1];
+      if (counter_known[slice][index] == counter_known[last_slice][last_index] ||
+          counter_known[slice][index] == counter_known[slice][last_index] ||
+          counter_known[slice][index] == counter_known[last_slice][index]) continue;
+      select_then_read(slice, index, (checked % 3 == 2) ? 2 : 0, value);
+      if (value !== counter_known[slice][index]) begin
+        fail($sformatf("axil: COUNTER_VALUE read as soon as the COUNTER_SELECT write of slice %0d, counter %0d is answered gives %0d (%s), expected %0d",
+                       slice, index, value, counter_holding(value, slice, index, last_slice, last_index),
+                       counter_known[slice][index]));
+      end
+      last_slice = slice;
+      last_index = index;
+      checked++;
+    end
+    $display("NOTE %0d counters read as soon as their selection was answered", checked);
+    if (checked < 6) fail($sformatf("axil: only %0d selections differ in value from the one before", checked));
   endtask
 
   // ---------------------------------------------------------------------
@@ -1704,13 +2077,21 @@ module depth_codec_tb;
     case (test)
       "formats":     test_formats();
       "ports":       test_ports();
-      "evict":       test_evict();
+      "evict": begin
+        test_evict();
+        test_dirty_hit();
+      end
+      "dirty_hit":   test_dirty_hit();
       "core_reset":  test_core_reset();
       "axil_reset": begin
         test_axil_reset();
         test_strobes();
+        test_axil_reset_timing();
+        test_counter_select();
       end
       "strobes":     test_strobes();
+      "axil_reset_timing": test_axil_reset_timing();
+      "counter_select": test_counter_select();
       "bist": begin
         test_bist();
         test_bist_reset();
