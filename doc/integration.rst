@@ -34,9 +34,8 @@ top's own eight chains, with ``core_clk`` at its south end. The pins of
 ``axil_araddr[1:0]``, ``axil_awaddr[1:0]`` and ``axil_wdata[3]`` are not
 read, as the register map allows. They still need a driver. The AXI4-Lite
 pins stand side by side facing the register file at the west end of the
-strip, 207.6 to 217.0 um up the west edge in the base layout of release 1.3,
-and the unread pins lie among them, each on a kept buffer of its own. In
-release 1.2, ``axil_wstrb`` lay in the southwest corner.
+strip, 212.5 to 221.9 um up the west edge in the layout of release 1.4, and
+the unread pins lie among them, each on a kept buffer of its own.
 
 The tables below are generated from the routed top by ``scripts/pin_map.py``
 and name the layout that they were read from.
@@ -337,8 +336,7 @@ Both levels carry spare cells for fixes made by a change of metal alone,
 and the top's ``ID[7:0]`` reads which metal revision a part is. The design
 is in the *Depth codec specification*, sections *Spare cells*, *Unread
 inputs*, *Metal revision* and *Metal ECO*. The figures below come from the
-base layouts of release 1.3 and from revision 0x01, the metal ECO on that
-base, which makes its register file honour the write strobes.
+layouts of release 1.4 (runs r38 and r39).
 
 The spares stand in groups among the logic, one in every 18.9 um bin that
 holds core-clock registers and one in every 75.6 um bin that holds 20 or
@@ -350,37 +348,31 @@ what is left for later changes. A slice's spares are inside the hardened
 slice, so a change that uses them is a change of the slice and of all its
 eight copies.
 
-============  ==================  ==========  ==========  ================
-cell          part                each slice  top, base   top, left after
-                                                          revision 0x01
-============  ==================  ==========  ==========  ================
-``TIELOx1``   ``tie_low``         58          91          91
-``NAND2x1``   ``nand2``           58          91          81
-``NOR2x1``    ``nor2``            58          91          91
-``AND2x2``    ``and2``            58          91          81
-``OR2x2``     ``or2``             58          91          87
-``INVx1``     ``inv_0``,          116         182         182
+============  ==================  ==========  ==========
+cell          part                each slice  top
+============  ==================  ==========  ==========
+``TIELOx1``   ``tie_low``         51          93
+``NAND2x1``   ``nand2``           51          93
+``NOR2x1``    ``nor2``            51          93
+``AND2x2``    ``and2``            51          93
+``OR2x2``     ``or2``             51          93
+``INVx1``     ``inv_0``,          102         186
               ``inv_1``
-``AOI22x1``   ``aoi22``           58          91          91
-``OAI22x1``   ``oai22``           58          91          91
-``XOR2x1``    ``xor2``            58          91          91
-``BUFx2``     ``buf``             58          91          89
-``TIEHIx1``   ``tie_high``        58          91          91
-``DFFHQNx1``  ``flop``            58          74          74
-all cells     \                   754         1,166       1,140
-============  ==================  ==========  ==========  ================
+``AOI22x1``   ``aoi22``           51          93
+``OAI22x1``   ``oai22``           51          93
+``XOR2x1``    ``xor2``            51          93
+``BUFx2``     ``buf``             51          93
+``TIEHIx1``   ``tie_high``        51          93
+``DFFHQNx1``  ``flop``            51          73
+all cells     \                   663         1,189
+============  ==================  ==========  ==========
 
-The slice's groups are numbered 0 to 57, and each holds a flip-flop. The
-top's groups 0 to 73 hold a flip-flop, and groups 74 to 90 do not: the 14
-in the edge rows and three at the borders of the strip's west end.
-Revision 0x01 took the ``or2`` of groups 1 to 4, the ``buf`` of groups 2
-and 4, and the ``and2`` and ``nand2`` of groups 1 to 7, 10, 75 and 80, all
-near the register file. The
-tie-low cells of those groups still hold the inputs of their other cells.
+The slice's groups are numbered 0 to 50, and each holds a flip-flop. The
+top's groups 0 to 72 hold a flip-flop, and groups 73 to 92 do not: the 17
+in the edge rows and three at the borders of the strip.
 
-The kept port buffers of the unread inputs are spares too. Their outputs are
-free, except that revision 0x01 takes the strobes from those of
-``axil_wstrb``.
+The kept port buffers of the unread inputs are spares too, with free
+outputs.
 
 ===========  ==========================  ========================  ============
 level        buffer                      input                     output
@@ -391,10 +383,6 @@ top          ``unread_port_buffer_0``    ``axil_araddr[0]``,       free
                                          ``axil_awaddr[0]``,
                                          ``axil_awaddr[1]``,
                                          ``axil_wdata[3]``
-top          ``unread_port_buffer_5``    ``axil_wstrb[0]`` to      free in the
-             to ``_8``                   ``axil_wstrb[3]``         base, the
-                                                                   strobes in
-                                                                   0x01
 ===========  ==========================  ========================  ============
 
 A later change must respect the following:
@@ -415,12 +403,11 @@ A later change must respect the following:
 
 Bit ``k`` of the metal revision has the tie pair
 ``u_axil_regs.u_revision.g_bit[k].u_tie_high`` and
-``u_axil_regs.u_revision.g_bit[k].u_tie_low``. In the base every bit is
-wired to its tie-low cell, and revision 0x01 moves bit 0 to its tie-high
-cell. A later revision moves the bits whose value changes. Each tie-high
-cell stands beside its tie-low cell, within 0.7 um, 58 to 82 um from the
-west edge beside the register file's read logic, so a moved bit takes a
-short wire.
+``u_axil_regs.u_revision.g_bit[k].u_tie_low``. Every bit is wired to its
+tie-low cell, and a metal revision moves the bits that are 1 in its number.
+Each tie-high cell stands beside its tie-low cell, within 0.8 um, 36 to 41 um
+from the west edge beside the register file's read logic, so a moved bit
+takes a short wire.
 
 Hand-off views
 --------------
@@ -429,10 +416,8 @@ Hand-off views
 ``MANIFEST`` that lists every file with its size in bytes and its SHA-256.
 The slice's views are taken from its final database, the one that the
 post-route ECO stage (``10_eco``, run by ``flow/eco.tcl``) writes after it
-has repaired timing, routed the changed nets again and filled the rows. The
-top's views are those of revision 0x01, taken from the metal ECO's database
-(``build/depth_codec_eco``), which holds the base's cells and all but 55 of
-its nets' wires.
+has repaired timing, routed the changed nets again and filled the rows, and
+the top's from its own final database in the same way.
 
 ==========  =========================================  =========================================
 view        ``codec_slice``                            ``depth_codec``

@@ -630,7 +630,9 @@ how the tree of release 1.1, built by the tree builder, reached the east
 column 30 ps late. In the base of release 1.3 (run r35), with a driver for
 each span, the slice pins are reached at 270.5 to 272.2 ps at SS, and the
 unit's skew is 34.2 ps at SS and 31.4 ps at FF with an insertion delay of
-486.7 ps.
+486.7 ps. In release 1.4 (runs r38 and r39) the slice pins are reached at
+276.6 to 279.3 ps at SS, and the unit's skew is 34.2 ps at SS and 26.6 ps
+at FF with an insertion delay of 486.4 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -645,9 +647,9 @@ core-clock registers (``core_clk``, and at the top also its gated branch
 ``axil_clk``). These groups contain a flip-flop besides their gates. Logic
 away from the registers is covered by coarse bins of four fine bins a side,
 and a coarse bin with 20 or more logic cells and no such register gets a
-group without a flip-flop. At the top these are the 14 groups in the edge
+group without a flip-flop. At the top these are the 17 groups in the edge
 rows, among the port and hold buffers, and three at the north and south
-borders of the strip's west end.
+borders of the strip, two at its west end and one at its east end.
 
 A fix should find a spare flip-flop within 15 um of every core-clock
 register, so that its new wires stay as short as a local net. On a square
@@ -660,7 +662,7 @@ the pitch keeps some room for that offset and is a whole number of rows::
 
 The coarse bins are 4 x 18.9 = 75.6 um. The floorplan check measures the
 distance from every core-clock register to the nearest spare flip-flop and
-holds it to 15 um. The worst is 13.8 um in the slice and 14.6 um at the top.
+holds it to 15 um. The worst is 13.6 um in the slice and 13.0 um at the top.
 The reach sets the cost, because half the pitch gives four times the
 groups. A reach of 30 um would give about 15 groups in the slice, 0.25% of
 its cell area, where 15 um gives about 1%.
@@ -707,13 +709,13 @@ review*, section *Release 1.3 review*, E2 and E3).
 =======================  ==========  ==========  ==========
 spare cells              slice       top         unit
 =======================  ==========  ==========  ==========
-groups                   58          91          555
-groups with a flip-flop  58          74          538
-cells                    754         1,166       7,198
-area                     78.6 um2    118.4 um2   747.2 um2
-cell area of the level   8,343 um2   7,198 um2   73,943 um2
-share of cell area       0.94%       1.65%       1.01%
-worst register reach     13.8 um     14.6 um     \
+groups                   51          93          501
+groups with a flip-flop  51          73          481
+cells                    663         1,189       6,493
+area                     69.2 um2    120.3 um2   673.9 um2
+cell area of the level   8,337 um2   7,282 um2   73,981 um2
+share of cell area       0.83%       1.65%       0.91%
+worst register reach     13.6 um     13.0 um     \
 =======================  ==========  ==========  ==========
 
 The unit is eight slices and the top. The top's share lies above 1%
@@ -733,9 +735,8 @@ cell. The slice has one, for ``test_mode``. The top has five, for
 A port is of use to a fix only if it lies with its interface. The AXI4-Lite
 pins therefore form one pin group in the part of the west edge that faces
 the strip's west end, where the register file is, and the unread ones lie
-among the others. In the base layout of release 1.3 all of them lie 207.6
-to 217.0 um up the west edge. In release 1.2, ``axil_wstrb`` lay at 1.3 to
-1.5 um, in the southwest corner.
+among the others. In the layout of release 1.4 all of them lie 212.5 to
+221.9 um up the west edge.
 
 Metal revision
 ~~~~~~~~~~~~~~
