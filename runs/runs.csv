@@ -20,7 +20,7 @@ r18,depth_codec,synthesized top RTL,9_detail_route,-458.3,-29606.3,12.8,0,0,1990
 r19,depth_codec,synthesized top RTL,9_detail_route,-454.1,-29710.7,11.2,0,0,198533,no hold repair at global route: 7061 hold buffers (575 um2; 8.1 %); functional worst +23.3; unit insertion 417.9 to 465.6 ps at SS (skew 47.8) and 289.5 to 321.6 at FF (32.1); scan inputs -454.1; scan outputs -237.1
 r20,codec_slice,synthesized slice RTL,gds,0.2,0.0,11.1,0,0,12403,r14 layout streamed with the kit's cells and its pins drawn as metal; sign-off lvs and routing and drc pass (drc on 50 of 247 windows)
 r20,depth_codec,synthesized top RTL,gds,-454.1,-29710.7,11.2,0,0,198533,r19 layout streamed with the slice's GDS in its eight places; sign-off lvs and routing pass; drc not run
-s01,codec_slice,synthesized slice RTL,synthesis,30,,,,,10734,8 lanes: 49840 cells and 10148 registers; 4 lanes estimated only (about 3000 cells fewer), not built
+s01,codec_slice,synthesized slice RTL,synthesis,30,,,,,10734,"8 lanes: 49840 cells and 10148 registers; 4 lanes estimated only (about 3000 cells fewer), not built"
 so1,codec_slice,routed slice of r14,sign-off,-2681.6,,9.6,0,0,8815,whole run FAIL: func setup +7.6 ps; shift scan outputs -2.68 ns (constraint since fixed: slack 72 of 72); clock slew 62.4 ps; 21 unbuffered inputs; gatesim on RTL assertions; drop 0.31 %
 so2,depth_codec,routed top of r19,sign-off without function and DRC,-193.5,-19860,,0,,,functional paths met; 136 scan outputs miss the 40 % port limit; drop 13.9 % VDD and 7.4 % VSS; 1085 unbuffered ports; reset crossing through the test-mode bypass
 r21,codec_slice,synthesized slice RTL,gds,2.2,0.0,11.2,0,0,12401,port buffers; each SRAM on a clock buffer of its own; M7 supply straps every 1.35 um; sign-off run r21a: setup +8.4 ps; clock slew 33.4 ps; function checks did not build (bench list)
@@ -64,3 +64,8 @@ r35,depth_codec,top RTL with the metal revision on the r31 slice views,10_eco,78
 so16,depth_codec,routed top of r35,sign-off,78.4,0.0,12.3,0,0,7197.8,whole run SIGNOFF PASS (29 passed) and recorded; 384.4 mW; drop 0.66 % VDD and 0.77 % VSS; DRC on 493 of 2464 windows in 4446 s
 m02,depth_codec,metal ECO of revision 0x01 on the routed top of r35,ECO route,,,,0,0,7197.8,same 27 cells as m01; the first route took 18.4 um of M7 (frozen) and was stopped; routed on M2 to M6: 0 violations; held wires byte for byte; equivalent to the patched RTL
 so17,depth_codec,ECO top of m02 on the routed top of r35,sign-off,77.8,0.0,12.3,0,0,7197.8,whole run of depth_codec_eco SIGNOFF PASS (30 passed) and recorded after a first try killed out of memory; frozen 10 of 10 and goals 7 of 7: no cell added removed moved or resized; 55 nets rerouted; 384.4 mW
+r36,codec_slice,slice RTL with the read-hit mend,10_eco,5.0,0.0,9.0,0,0,8516.5,51 spare groups; pins moved with the netlist; the head gate's delay buffer put the response queue's 277 output registers 20 ps after any other: 41.7 ps inside the slice
+r37,depth_codec,top RTL with the reset and counter mends on the r36 slice views,10_eco,65.7,0.0,11.9,0,0,7057.5,unit skew 44.4/30.2 ps flat (aim 35) from the slice; setup +32.7 ps flat
+so18,codec_slice,routed slice of r36,sign-off (stopped),,,,,,8516.5,stopped after its macros and power groups once r36 was superseded; its bench did not build while the testbench was being extended
+r38,codec_slice,slice RTL with the read-hit mend; no delay buffer ahead of the head gate,10_eco,7.9,0.0,10.3,0,0,8337.4,r36's placement with the tree and routing and ECO run again; registers 27.3 ps apart inside the slice; ECO added 991 cells
+r39,depth_codec,top RTL with the reset and counter mends on the r38 slice views,10_eco,61.9,0.0,12.2,0,0,7282.0,slice pins 276.6-279.3 ps SS; unit skew 34.2/26.6 ps flat; setup +29.0 and hold +11.3 ps flat; hold buffers 4678 (5.3%)
