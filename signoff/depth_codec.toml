@@ -50,8 +50,8 @@ reason = "every AXI4-Lite response is OKAY, as the register map states"
 
 [[allow]]
 what = "unread_input"
-names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[3]", "axil_wstrb"]
-reason = "registers are 32-bit words, so the two low address bits are not decoded; write strobes are ignored and no register has a field in bit 3, as the register map states"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[3]"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded, and no register has a field in bit 3, as the register map states"
 
 [[allow]]
 what = "latch"
