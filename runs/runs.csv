@@ -69,3 +69,6 @@ r37,depth_codec,top RTL with the reset and counter mends on the r36 slice views,
 so18,codec_slice,routed slice of r36,sign-off (stopped),,,,,,8516.5,stopped after its macros and power groups once r36 was superseded; its bench did not build while the testbench was being extended
 r38,codec_slice,slice RTL with the read-hit mend; no delay buffer ahead of the head gate,10_eco,7.9,0.0,10.3,0,0,8337.4,r36's placement with the tree and routing and ECO run again; registers 27.3 ps apart inside the slice; ECO added 991 cells
 r39,depth_codec,top RTL with the reset and counter mends on the r38 slice views,10_eco,61.9,0.0,12.2,0,0,7282.0,slice pins 276.6-279.3 ps SS; unit skew 34.2/26.6 ps flat; setup +29.0 and hold +11.3 ps flat; hold buffers 4678 (5.3%)
+so19,codec_slice,routed slice of r38,sign-off,5.2,0.0,10.1,0,0,8337.4,whole run SIGNOFF PASS (29 passed) and recorded; 45.4 mW; utilization 53.8%; drop 0.24 % VDD; skew inside the slice 28.6 ps
+so20,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run SIGNOFF FAIL on structure alone (28 passed): the allowed unread inputs still named axil_wstrb; 383.2 mW; drop 0.65 % VDD and 0.66 % VSS; DRC on 493 of 2464 windows in 6925 s
+so21,depth_codec,routed top of r39,sign-off (running),,,,,,7282.0,whole run with the stale allowed entry removed; not ended when recorded
