@@ -286,7 +286,7 @@ path-reports: $(PATH_REPORTS)
 		python3 scripts/path_summary.py $$report || exit 1; done
 
 # Tables of the test and integration notes, generated from the routed layouts and the scan checks
-DOC_TOP_RUN ?= r39
+DOC_TOP_RUN ?= r39 (signed off in so22)
 DOC_SLICE_RUN ?= r38 (signed off in so19)
 .PHONY: doc-tables
 doc-tables:

@@ -71,4 +71,5 @@ r38,codec_slice,slice RTL with the read-hit mend; no delay buffer ahead of the h
 r39,depth_codec,top RTL with the reset and counter mends on the r38 slice views,10_eco,61.9,0.0,12.2,0,0,7282.0,slice pins 276.6-279.3 ps SS; unit skew 34.2/26.6 ps flat; setup +29.0 and hold +11.3 ps flat; hold buffers 4678 (5.3%)
 so19,codec_slice,routed slice of r38,sign-off,5.2,0.0,10.1,0,0,8337.4,whole run SIGNOFF PASS (29 passed) and recorded; 45.4 mW; utilization 53.8%; drop 0.24 % VDD; skew inside the slice 28.6 ps
 so20,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run SIGNOFF FAIL on structure alone (28 passed): the allowed unread inputs still named axil_wstrb; 383.2 mW; drop 0.65 % VDD and 0.66 % VSS; DRC on 493 of 2464 windows in 6925 s
-so21,depth_codec,routed top of r39,sign-off (running),,,,,,7282.0,whole run with the stale allowed entry removed; not ended when recorded
+so21,depth_codec,routed top of r39,sign-off (stopped),,,,,,7282.0,whole run with the stale allowed entry removed; 21 checks passed (structure among them) before it was stopped in DRC after 2466 s when the machine's runs were ended
+so22,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run SIGNOFF PASS (29 passed) and recorded with the stale allowed entry removed; figures as so20; 125 minutes at eight jobs with DRC passed at 7519 s

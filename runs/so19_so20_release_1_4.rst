@@ -1,9 +1,9 @@
-so19 to so21: sign-off of release 1.4
+so19 to so22: sign-off of release 1.4
 =====================================
 
-The slice r38 was signed off once (so19) and the top r39 once (so20), both
-with ``--record`` and with the testbench that holds the cases of the three
-mended faults. The slice's run::
+The slice r38 was signed off once (so19) and the top r39 in two whole
+runs (so20 and so22), all with ``--record`` and with the testbench that
+holds the cases of the three mended faults. The slice's run::
 
     PASS  bench        15 of 15 items passed, 1504 s
     PASS  gatesim      24 of 24 items passed, 3005 s
@@ -12,7 +12,7 @@ mended faults. The slice's run::
     figures: ... synth_cells=44305 cell_area_um2=8337.4 power_mw=45.441 setup_slack_ns=0.005204
                  hold_slack_ns=0.010074 ...
 
-The top's run::
+The top's first run, so20::
 
     FAIL  structure    6 of 7 items passed, 76 s
             fail listed: 1 [[allow]] names that match no finding: unread_input axil_wstrb
@@ -26,10 +26,25 @@ The top's run::
 The configuration still allowed ``axil_wstrb`` among the unread inputs,
 which the RTL now reads, and sign-off fails an allowed name that matches
 nothing. The entry was removed, and the whole run so21 on the same layout
-was started; it had not ended when these records were written. The
-crossing check passed with the AXI4-Lite reset as a timed input, without
-the reset scheme that release 1.3 declared for it. so20 took 115 minutes
-at eight jobs, beside a second run of the slice's later stages and, at its
+passed its first 21 checks, structure among them, and was stopped in its
+DRC after 2,466 s when the machine's runs were ended. so22 ran the whole
+check again on the same layout and ended in ``SIGNOFF PASS``::
+
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  crossings    14 of 14 items passed, 290 s
+    PASS  bench        16 of 16 items passed, 772 s
+    PASS  drc          3 of 3 items passed, 7519 s
+    SIGNOFF PASS depth_codec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=25994 cell_area_um2=7282 power_mw=383.19 setup_slack_ns=0.061737
+                 hold_slack_ns=0.012219 ...
+
+Its figures are so20's, and the 21 that it recorded left the committed
+records as they were. It took 125 minutes at eight jobs, alone on the
+machine, 7,519 s of them until its DRC had passed.
+
+The crossing check passed with the AXI4-Lite reset as a timed input,
+without the reset scheme that release 1.3 declared for it. so20 took 115
+minutes at eight jobs, beside a second run of the slice's later stages and, at its
 end, so21, most of it in DRC on the 493 windows that sign-off draws.
 
 The own checks on r38 and r39 (``make own-checks``, the unit's drop on
