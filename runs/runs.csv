@@ -73,3 +73,4 @@ so19,codec_slice,routed slice of r38,sign-off,5.2,0.0,10.1,0,0,8337.4,whole run 
 so20,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run SIGNOFF FAIL on structure alone (28 passed): the allowed unread inputs still named axil_wstrb; 383.2 mW; drop 0.65 % VDD and 0.66 % VSS; DRC on 493 of 2464 windows in 6925 s
 so21,depth_codec,routed top of r39,sign-off (stopped),,,,,,7282.0,whole run with the stale allowed entry removed; 21 checks passed (structure among them) before it was stopped in DRC after 2466 s when the machine's runs were ended
 so22,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run SIGNOFF PASS (29 passed) and recorded with the stale allowed entry removed; figures as so20; 125 minutes at eight jobs with DRC passed at 7519 s
+e13,depth_codec,synthesized top of dcb62b9 with the scan ports at 0 ps outside in func capture and bist,early sign-off,,,,,,,"sdc 33 of 39 again: the six scan-port budget items fail as written (max above 0) on sign-off 1.6d, as in e12; the modes keep 1 ps"
