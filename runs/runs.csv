@@ -74,3 +74,4 @@ so20,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run S
 so21,depth_codec,routed top of r39,sign-off (stopped),,,,,,7282.0,whole run with the stale allowed entry removed; 21 checks passed (structure among them) before it was stopped in DRC after 2466 s when the machine's runs were ended
 so22,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run SIGNOFF PASS (29 passed) and recorded with the stale allowed entry removed; figures as so20; 125 minutes at eight jobs with DRC passed at 7519 s
 e13,depth_codec,synthesized top of dcb62b9 with the scan ports at 0 ps outside in func capture and bist,early sign-off,,,,,,,"sdc 33 of 39 again: the six scan-port budget items fail as written (max above 0) on sign-off 1.6d, as in e12; the modes keep 1 ps"
+rel14,both levels,commit dcb62b9 in a clean clone with an empty build,sign-off and own checks,61.7,0.0,12.2,0,0,7282.0,"make signoff whole in 79 minutes at 14 jobs: slice and top SIGNOFF PASS (30 each; rebuilt and record passed); regenerated views, bump sources, tables and pictures equal to the committed ones; own checks pass; every README figure equal"
