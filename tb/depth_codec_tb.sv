@@ -841,26 +841,26 @@ module depth_codec_tb;
     check_counters(0);
   endtask
 
-  // A read hit on a slice whose 32 ways all hold dirty tiles needs no way, so
-  // it must neither start a write-back nor wait for one. The tiles are all of
-  // one format, which the victim then has.
-  task automatic dirty_hit(input int slice, input bit raw);
-    string       kind = raw ? "raw" : "two-plane";
-    int          first = raw ? 1200 : 1100;
+  function automatic int reads_done_of(int port);
+    return (port == 0) ? u_port0.reads_done : u_port1.reads_done;
+  endfunction
+
+  function automatic longint latency_of(int port);
+    return (port == 0) ? u_port0.last_latency : u_port1.last_latency;
+  endfunction
+
+  // One read hit with no other traffic, once STATUS shows its slice idle.
+  // It must make no fabric write and return its first row within 10 cycles.
+  task automatic read_hit(input int slice, input int port, input int tile, input string cache, output int latency);
     int          reads_before;
     int          waited = 0;
     int          polls = 0;
     logic [31:0] status;
 
-    invalidate_and_check();
-    for (int i = 0; i < 32; i++) begin
-      push(i % 2, 1, tile_of(slice, first + i), raw ? random_raw_tile() : strict_two_plane_tile());
-    end
-    wait_quiet();
     do begin
       read_register(REG_STATUS, status);
       if (++polls == 50) begin
-        fail($sformatf("slice %0d: STATUS never shows it idle with 32 dirty tiles", slice));
+        fail($sformatf("slice %0d: STATUS never shows it idle %s", slice, cache));
         break;
       end
     end while (!status[slice]);
@@ -868,35 +868,138 @@ module depth_codec_tb;
 
     watched_writes = 0;
     watched_slice = slice;
-    reads_before = u_port0.reads_done;
-    push(0, 0, tile_of(slice, first + 13));
-    while (u_port0.reads_done == reads_before && waited < 4000) begin
+    reads_before = reads_done_of(port);
+    push(port, 0, tile);
+    while (reads_done_of(port) == reads_before && waited < 4000) begin
       @(posedge core_clk);
       waited++;
     end
-    watched_slice = -1;
-    if (u_port0.reads_done == reads_before) begin
-      fail($sformatf("slice %0d: read hit with 32 dirty %s tiles not returned within 4000 cycles", slice, kind));
-    end else begin
-      $display("NOTE slice %0d: read hit with 32 dirty %s tiles returned after %0d cycles", slice, kind,
-               u_port0.last_latency);
-      if (watched_writes != 0) begin
-        fail($sformatf("slice %0d: read hit with 32 dirty %s tiles made %0d fabric writes before its last row", slice,
-                       kind, watched_writes));
-      end
-      if (u_port0.last_latency > 10) begin
-        fail($sformatf("slice %0d: read hit with 32 dirty %s tiles returned its first row %0d cycles after the request beat, above 10",
-                       slice, kind, u_port0.last_latency));
-      end
+    if (reads_done_of(port) == reads_before) begin
+      watched_slice = -1;
+      fail($sformatf("slice %0d port %0d: read hit %s not returned within 4000 cycles", slice, port, cache));
+      latency = 4000;
+      return;
     end
     wait_quiet();
+    watched_slice = -1;
+
+    latency = int'(latency_of(port));
+    $display("NOTE slice %0d port %0d: read hit %s returned its first row after %0d cycles", slice, port, cache, latency);
+    if (watched_writes != 0) begin
+      fail($sformatf("slice %0d port %0d: read hit %s made %0d fabric writes", slice, port, cache, watched_writes));
+    end
+    if (latency > 10) begin
+      fail($sformatf("slice %0d port %0d: read hit %s returned its first row %0d cycles after the request beat, above 10",
+                     slice, port, cache, latency));
+    end
   endtask
 
-  // The invalidate at the start of each case drops the last one's tiles
+  // A read hit on a slice whose 32 ways all hold dirty tiles needs no way, so
+  // it must neither start a write-back nor wait for one. The tiles are all of
+  // one format, which the victim then has. Each port reads one of them.
+  task automatic dirty_hit(input int slice, input bit raw);
+    string kind = raw ? "raw" : "two-plane";
+    int    first = raw ? 1200 : 1100;
+    int    latency;
+
+    invalidate_and_check();
+    for (int i = 0; i < 32; i++) begin
+      push(i % 2, 1, tile_of(slice, first + i), raw ? random_raw_tile() : strict_two_plane_tile());
+    end
+    wait_quiet();
+
+    for (int port = 0; port < 2; port++) begin
+      read_hit(slice, port, tile_of(slice, first + 13 + 6 * port), $sformatf("with 32 dirty %s tiles", kind), latency);
+    end
+  endtask
+
+  // Every slice, as the crossbar strip's register lies on the path of some.
+  // The invalidate at the start of each case drops the last one's tiles.
   task automatic test_dirty_hit();
     power_on();
-    dirty_hit(6, 1);
-    dirty_hit(6, 0);
+    for (int slice = 0; slice < 8; slice++) begin
+      dirty_hit(slice, 1);
+      dirty_hit(slice, 0);
+    end
+    flush_and_check();
+    check_counters();
+  endtask
+
+  // Writes of new two-plane tiles from port 0 into a slice whose 32 ways hold
+  // dirty two-plane tiles, each write's first beat waiting behind the last
+  // beat of the one before, so that every write first evicts a dirty
+  // two-plane victim. Credits come back after one cycle.
+  task automatic evicting_writes(input int slice, input logic [31:0] lanes);
+    real    limit = (lanes == 8) ? 25.1 + 4.0 : 34.1 + 4.0;
+    real    per_write;
+    int     writes_before;
+    int     first;
+    int     twos_before;
+    int     others_before;
+    int     polls = 0;
+    logic [31:0] status;
+
+    writes_before = fabric_writes;
+    for (int i = 0; i < 32; i++) push(0, 1, tile_of(slice, 1300 + i), strict_two_plane_tile());
+    wait_quiet();
+    check_status_idle();
+    if (fabric_writes != writes_before) begin
+      fail($sformatf("slice %0d: 32 new tiles made %0d fabric writes, so not every way holds a dirty tile", slice,
+                     fabric_writes - writes_before));
+    end
+
+    first = u_port0.starts.size();
+    twos_before = counter_model::seen[slice][COUNT_TWO];
+    others_before = counter_model::seen[slice][COUNT_ONE] + counter_model::seen[slice][COUNT_RAW];
+    for (int i = 0; i < 16; i++) push(0, 1, tile_of(slice, 1400 + i), strict_two_plane_tile());
+    wait_quiet();
+    do begin
+      read_register(REG_STATUS, status);
+      if (++polls == 50) fail($sformatf("slice %0d: STATUS never shows it idle after 16 evicting writes", slice));
+    end while (!status[slice] && polls < 50);
+
+    if (u_port0.starts.size() != first + 16) begin
+      fail($sformatf("slice %0d: port 0 took %0d transfers for 16 evicting writes", slice, u_port0.starts.size() - first));
+      return;
+    end
+    if (counter_model::seen[slice][COUNT_TWO] - twos_before != 16 ||
+        counter_model::seen[slice][COUNT_ONE] + counter_model::seen[slice][COUNT_RAW] != others_before) begin
+      fail($sformatf("slice %0d: 16 writes evicted %0d two-plane tiles and %0d of other formats, not 16 two-plane tiles",
+                     slice, counter_model::seen[slice][COUNT_TWO] - twos_before,
+                     counter_model::seen[slice][COUNT_ONE] + counter_model::seen[slice][COUNT_RAW] - others_before));
+    end
+
+    // The figure is the mean spacing of the port's accepts of the 16 first
+    // beats, (write 16 - write 1) / 15, each interval one write and the next
+    // write's eviction.
+    per_write = real'(u_port0.starts[first + 15] - u_port0.starts[first]) / 15.0;
+    $display("NOTE slice %0d: writes evicting dirty two-plane tiles accepted every %0.1f cycles at port 0", slice,
+             per_write);
+    if (per_write > limit) begin
+      fail($sformatf("slice %0d: writes evicting dirty two-plane tiles accepted every %0.1f cycles at port 0, above %0.1f with %0d lanes",
+                     slice, per_write, limit, lanes));
+    end
+  endtask
+
+  // The Rate section of the specification gives the slice's cycles a write
+  // that evicts a dirty two-plane victim, and about four more at a port. One
+  // slice has the crossbar strip's register on its path, the other not.
+  task automatic test_evict_rate();
+    logic [31:0] lanes;
+
+    for (int s = 0; s < 8; s++) credit_count[s] = 15;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    u_port0.idle_percent = 0;
+    power_on();
+    read_register(REG_CONFIG, lanes);
+    if (lanes != 32'd8 && lanes != 32'd4) begin
+      fail($sformatf("CONFIG reads %h, not 4 or 8 encoder lanes", lanes));
+      finish_run();
+    end
+
+    evicting_writes(0, lanes);
+    evicting_writes(2, lanes);
     flush_and_check();
     check_counters();
   endtask
@@ -1808,6 +1911,9 @@ module depth_codec_tb;
     logic [31:0] lanes;
     int          slowest;
     int          slowest_cycles;
+    int          writes_before;
+    int          latency;
+    int          slowest_hit = 0;
 
     for (int s = 0; s < 8; s++) credit_count[s] = 8;
     credit_delay_max = 3;
@@ -1829,11 +1935,23 @@ module depth_codec_tb;
       finish_run();
     end
 
+    writes_before = fabric_writes;
     for (int l = 0; l < 32; l++) begin
       for (int s = 0; s < 8; s++) push((l + s) % 2, 1, tile_of(s, l), strict_two_plane_tile());
     end
     wait_quiet();
     check_status_idle();
+
+    // read hits with every way dirty, one at a time
+    for (int s = 0; s < 8; s++) begin
+      for (int port = 0; port < 2; port++) begin
+        read_hit(s, port, tile_of(s, 13 + 16 * port), "with 32 dirty two-plane tiles", latency);
+        if (latency > slowest_hit) slowest_hit = latency;
+      end
+    end
+    if (fabric_writes != writes_before) begin
+      fail($sformatf("%0d fabric writes before the flush, so not every way held a dirty tile", fabric_writes - writes_before));
+    end
 
     updates_before = mode_updates;
     fabric_first_write_time = 0.0;
@@ -1886,11 +2004,14 @@ module depth_codec_tb;
     check_quiet_fabric();
     scoreboard::settle_flushed(64'h7FFF_FFFF_FFFF_FFFF);
 
-    // an uncontended read hit
-    push(0, 0, tile_of(3, 5));
-    wait_quiet();
-    $display("FIGURE hit_latency_cycles %0d", u_port0.last_latency);
-    if (u_port0.last_latency > 10) fail($sformatf("read hit returned after %0d cycles", u_port0.last_latency));
+    // the same read hits on clean tiles; the figure is the slowest of all
+    for (int s = 0; s < 8; s++) begin
+      for (int port = 0; port < 2; port++) begin
+        read_hit(s, port, tile_of(s, 5 + 16 * port), "with 32 clean two-plane tiles", latency);
+        if (latency > slowest_hit) slowest_hit = latency;
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", slowest_hit);
     check_counters();
   endtask
 
@@ -2080,6 +2201,7 @@ module depth_codec_tb;
       "evict": begin
         test_evict();
         test_dirty_hit();
+        test_evict_rate();
       end
       "dirty_hit":   test_dirty_hit();
       "core_reset":  test_core_reset();

@@ -14,6 +14,9 @@ module tb_codec_slice;
   localparam logic [31:4] MODE_BASE  = 28'h0080000;
   localparam int          CREDITS    = 15;
 
+  // cycles a write evicting a dirty two-plane victim
+  localparam real EVICT_CYCLES = (LANES == 8) ? 25.1 : 34.1;
+
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
 
@@ -522,6 +525,7 @@ module tb_codec_slice;
     @(negedge clk);
     $display("%0d encoder lanes", dut.LANES);
     if (dut.LANES != LANES) fail("slice built with another lane count than the testbench");
+    if (LANES != 4 && LANES != 8) fail($sformatf("the specification gives no rates for %0d lanes", LANES));
     reset_slice(8);
     if (xb_req_ready) fail("ready during the mode-cache sweep");
     wait_ready();
@@ -630,6 +634,12 @@ module tb_codec_slice;
       for (int i = 0; i < 16; i++) write_tile(1'(i), 17'(16'h0900 + i), edge_tile(i + 50));
       wait_idle();
       $display("16 writes evicting dirty two-plane tiles: %0d cycles", cycle - start);
+
+      // The specification's Rate table gives this run's mean to a tenth of a
+      // cycle, so a mean that rounds to the table's figure passes.
+      if (real'(cycle - start) / 16.0 >= EVICT_CYCLES + 0.05)
+        fail($sformatf("writes evicting dirty two-plane tiles take %0.2f cycles each, above the %0.1f of %0d lanes",
+                       real'(cycle - start) / 16.0, EVICT_CYCLES, LANES));
     end
 
     // invalidate, then read everything back from memory
