@@ -184,9 +184,9 @@ which has every other core edge. A shorter asynchronous pulse can leave the
 synchronizer low for a single core cycle with no ``axil_clk`` edge in it, and
 those registers then keep their values while the rest of the core is reset.
 
-``axil_rst_n`` is synchronous to ``axil_clk``, as AXI4's ARESETn is. The
-AXI4-Lite interface takes it at the first ``axil_clk`` edge that samples it
-low, and its release passes through two flops on ``axil_clk``, so the release
+AXI4 lets ARESETn fall at any time and requires its rise to be synchronous
+to ACLK. The AXI4-Lite interface takes ``axil_rst_n`` at the first
+``axil_clk`` edge that samples it low, and its release passes through two flops on ``axil_clk``, so the release
 may be asynchronous. The interface's behaviour at both edges is given in the
 *Depth codec interface*, section *AXI4-Lite registers*.
 

@@ -176,8 +176,9 @@ three from a source that is not synchronous to ``core_clk``. These registers
 and ``STATUS[9]`` see the core reset four core cycles after ``core_rst_n`` on
 both edges, and a write that lands while they are in reset has no effect.
 
-``axil_rst_n`` is synchronous to ``axil_clk``, as AXI4's ARESETn is, and
-resets the bus interface and ``COUNTER_SELECT``. The interface takes it at
+``axil_rst_n`` resets the bus interface and ``COUNTER_SELECT``. AXI4 lets
+ARESETn fall at any time and requires its rise to be synchronous to ACLK.
+The interface takes ``axil_rst_n`` at
 the first ``axil_clk`` edge that samples it low. From that edge ``bvalid``
 and ``rvalid`` are low, and every request held before is dropped. The
 release passes through two flops on ``axil_clk``, so the ports take no

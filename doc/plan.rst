@@ -371,9 +371,9 @@ Resets
 
 ``core_rst_n`` passes through two plain flops on ``core_clk``, so both its
 assertion and its release are synchronous, and the synchronizer output is
-distributed as an ordinary timed path. ``axil_rst_n`` is synchronous to
-``axil_clk``, as AXI4's ARESETn is. The AXI4-Lite interface takes it at the
-first ``axil_clk`` edge that samples it low, and only its release passes
+distributed as an ordinary timed path. AXI4 lets ARESETn fall at any time
+and requires its rise to be synchronous to ACLK. The AXI4-Lite interface
+takes ``axil_rst_n`` at the first ``axil_clk`` edge that samples it low, and only its release passes
 through two flops on ``axil_clk``. In ``capture`` and ``shift`` modes the
 synchronizers are bypassed and the reset pins drive the logic directly, so
 that the tester controls them. Every flop but the TAP's uses a synchronous
