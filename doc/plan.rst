@@ -338,8 +338,23 @@ Hit latency
 A read that hits returns its first row at most 10 core cycles after its request
 beat was accepted at a depth-test port, when no other transfer contends for the
 crossbar, the slice or the return port. This holds when all 32 ways are dirty
-too. The slice takes such a hit once the lookup shows it, two cycles after
-the beat reaches the slice's pins, and makes no write-back for it.
+too. A slice with a clean or free way is ready before the beat arrives and
+starts the read in the next cycle. A slice whose ways are all dirty holds the
+beat at its pins until its lookup shows a read hit, one cycle after the beat
+arrived. It then raises its ready and starts the read from its pin register
+in the same cycle, one cycle later than with a clean way, and makes no
+write-back for it. A write or a read miss there starts its eviction in the
+cycle the lookup shows that it needs a way.
+
+===================  ==================  =====================
+slices               clean or free way   all 32 ways dirty
+===================  ==================  =====================
+0, 1, 4 and 5        9 cycles            10 cycles
+2, 3, 6 and 7        8 cycles            9 cycles
+===================  ==================  =====================
+
+The rows of slices 0, 1, 4 and 5 pass the register in the middle of the
+crossbar strip on their way to the ports, which adds the cycle.
 
 Clocks
 ------

@@ -105,8 +105,10 @@ module codec_slice #(
 
   // request side
   logic         start_ok;
+  logic         start_waiting;
   logic         waiting;
   logic         beat_valid;
+  logic         beat_early;
   logic         beat_first;
   logic         beat_port;
   logic         beat_write;
@@ -115,24 +117,26 @@ module codec_slice #(
   logic [255:0] beat_data;
 
   slice_req_if u_req_if (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .xb_req_valid (xb_req_valid),
-    .xb_req_ready (xb_req_ready),
-    .xb_req_port  (xb_req_port),
-    .xb_req_op    (xb_req_op),
-    .xb_req_tile  (xb_req_tile),
-    .xb_req_row   (xb_req_row),
-    .xb_req_data  (xb_req_data),
-    .start_ok     (start_ok),
-    .waiting      (waiting),
-    .beat_valid   (beat_valid),
-    .beat_first   (beat_first),
-    .beat_port    (beat_port),
-    .beat_write   (beat_write),
-    .beat_tile    (beat_tile),
-    .beat_row     (beat_row),
-    .beat_data    (beat_data)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .xb_req_valid  (xb_req_valid),
+    .xb_req_ready  (xb_req_ready),
+    .xb_req_port   (xb_req_port),
+    .xb_req_op     (xb_req_op),
+    .xb_req_tile   (xb_req_tile),
+    .xb_req_row    (xb_req_row),
+    .xb_req_data   (xb_req_data),
+    .start_ok      (start_ok),
+    .start_waiting (start_waiting),
+    .waiting       (waiting),
+    .beat_valid    (beat_valid),
+    .beat_early    (beat_early),
+    .beat_first    (beat_first),
+    .beat_port     (beat_port),
+    .beat_write    (beat_write),
+    .beat_tile     (beat_tile),
+    .beat_row      (beat_row),
+    .beat_data     (beat_data)
   );
 
   // tag array
@@ -448,8 +452,10 @@ module codec_slice #(
     .done               (stat_done),
     .idle               (stat_idle),
     .start_ok           (start_ok),
+    .start_waiting      (start_waiting),
     .waiting            (waiting),
     .beat_valid         (beat_valid),
+    .beat_early         (beat_early),
     .beat_first         (beat_first),
     .beat_port          (beat_port),
     .beat_write         (beat_write),

@@ -5,7 +5,7 @@
 // rows into the store as they are returned. Between transfers it runs
 // flushes, invalidates, mode-cache sweeps and BIST, and when every way is
 // dirty and the request waiting at the pins needs a way, it writes one back
-// first. A read hit needs no way and is taken at once.
+// first. A read hit needs no way and starts as soon as the lookup shows it.
 module slice_ctrl (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,8 +24,10 @@ module slice_ctrl (
 
   // request side
   output logic         start_ok,
+  output logic         start_waiting,
   input  logic         waiting,
   input  logic         beat_valid,
+  input  logic         beat_early,
   input  logic         beat_first,
   input  logic         beat_port,
   input  logic         beat_write,
@@ -153,29 +155,19 @@ module slice_ctrl (
   logic        go_clear;
   logic        go_evict;
   logic        waiting_hit;
-  logic        waiting_needs_way;
 
-  // Work between transfers, in order of priority. These do not depend on the
-  // tag lookup, which is on the critical path.
+  // Work between transfers, in order of priority. Only the eviction depends
+  // on the tag lookup, which is on the critical path.
   assign go_bist  = (state == IDLE) & ~start_valid & bist_running & ~writeback_busy;
   assign go_flush = (state == IDLE) & ~start_valid & ~bist_running & flush_pending;
   assign go_clear = (state == IDLE) & ~start_valid & ~bist_running & ~flush_pending
                   & invalidate_pending & ~writeback_busy;
   assign go_evict = (state == IDLE) & ~start_valid & ~bist_running & ~flush_pending
-                  & ~invalidate_pending & all_dirty & waiting & waiting_needs_way;
+                  & ~invalidate_pending & all_dirty & waiting & ~waiting_hit;
 
   // The pin registers hold the waiting beat, so the lookup already tells
-  // whether it is a read hit. The eviction waits a cycle for the registered
-  // answer, to keep the lookup off its wide fan-out.
+  // whether it is a read hit.
   assign waiting_hit = waiting & ~beat_write & lookup_hit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      waiting_needs_way <= 1'b0;
-    end else begin
-      waiting_needs_way <= waiting & ~waiting_hit;
-    end
-  end
 
   // commands wait for the transfer in progress
   assign flush_pending_next      = (flush_pending | flush) & ~go_flush;
@@ -192,7 +184,7 @@ module slice_ctrl (
   end
 
   // transfer steps
-  assign start_valid = beat_valid & beat_first;
+  assign start_valid = (beat_valid | beat_early) & beat_first;
   assign hit_read    = (state == HIT) & queue_room;
   assign write_row   = (state == IDLE) ? start_valid & beat_write : (state == WRITE) & beat_valid;
   assign fill_row  = (state == FILL) & decoder_row_valid & queue_room;
@@ -312,6 +304,7 @@ module slice_ctrl (
                                      : (state_next == IDLE))
                   & ~flush_pending_next & ~invalidate_pending_next
                   & (~all_dirty | waiting_hit) & enable & ~bist_enable & ~bist_running;
+  assign start_waiting = start_ok & all_dirty;
 
   // Transfer registers. A write always goes to the victim, which is never
   // dirty here, so its first row can be stored before the lookup is known.

@@ -33,8 +33,9 @@ module clock_reset (
     .rst_out_n (core_sync_n)
   );
 
-  // The AXI4-Lite reset is synchronous to axil_clk, as AXI4 requires, so the
-  // interface takes it at the first edge, with no response left standing.
+  // AXI4 lets ARESETn fall at any time and requires its rise to be
+  // synchronous to ACLK. The interface takes the reset at the first axil_clk
+  // edge that samples it low, so no response is left standing.
   reset_sync_release u_axil_sync (
     .clk       (axil_clk),
     .rst_in_n  (axil_rst_n),
