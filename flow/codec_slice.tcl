@@ -86,6 +86,9 @@ set port_buffer BUFx3_ASAP7_75t_SL
 set clock_ports {core_clk}
 set place_density 0.62
 set placed_setup_margin 0
+# The queue's head gate sits 110 ps above its 277 registers in the tree, and
+# its enable comes from the xb_rsp_ready pin.
+set clock_gate_lead 110
 set max_signal_layer M6
 set min_signal_layer M2
 set min_clock_layer M4
@@ -97,6 +100,9 @@ set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set leaf_macros {fakeram_*}
 set hold_margin 10
+# Port budgets count from the registers' mean arrival, which the reference
+# pin of the constraints gives right only on the stage's own wires.
+set constraints_on_wires 1
 
 # post-route ECO
 set eco_rounds 3

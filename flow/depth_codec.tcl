@@ -178,6 +178,8 @@ set route_hold_repair 0
 
 # post-route ECO
 set eco_setup_margin 5
+# a strong buffer for long nets that repair leaves over the slew limit
+set slew_buffer BUFx12f_ASAP7_75t_SL
 set fill_cells {}
 foreach flavour $vt_flavours {
   foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 open_stage 5_scan_stitch
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+lead_clock_gates
 
 # Every port meets a buffer of its own, so that its load and drive do not
 # depend on the logic behind it.

@@ -63,6 +63,41 @@ proc cell_states {} {
   return $states
 }
 
+# A long net that repair leaves over the slew limit, such as one that runs
+# from a slice's pin up the channel between two slices, gets a buffer halfway
+# along, where the legalizer finds it the nearest free site.
+proc split_slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+      dict set nets [$net getName] $net
+    }
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  foreach net [dict values $nets] {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::slew_buffer -net [$net getName] -location [list $x $y] -buffer_name slew_split
+    puts [format "slew split: %s at %.1f %.1f um" [$net getName] $x $y]
+  }
+}
+
 set figures_before [eco_figures]
 set states_before [cell_states]
 set figures $figures_before
@@ -80,10 +115,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Repairs see the extracted wires; the new and resized cells get global
   # routes, and the placer moves only them.
+  # Hold repair also pads endpoints that meet their margin narrowly, and
+  # each round's padding costs setup, so it runs only while hold misses.
   global_route -start_incremental
   repair_design
+  if {[info exists slew_buffer] && [sta::max_slew_violation_count] > 0} {
+    split_slow_nets
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {[dict get $figures hold_worst] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -73,6 +73,25 @@ proc read_constraints_on_wires {} {
   }
 }
 
+# Before the tree the clock is ideal, and a clock gate's enable gets the
+# whole period. The tree then clocks each gate ahead of its registers by the
+# depth of the subtree under it, so placement and its repair see the gates
+# that far ahead.
+proc lead_clock_gates {} {
+  if {![info exists ::clock_gate_lead]} {
+    return
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {$pins ne {}} {
+    set_clock_latency [expr {-$::clock_gate_lead}] $pins
+  }
+}
+
 # opens a stage's database with its constraints and wire values
 proc open_stage {name} {
   read_db $::build/$name.odb
