@@ -1,9 +1,10 @@
 # gatesyn script for one level: gatesyn tools/synth.tcl KEY=VALUE ..
 #   top=NAME sdc=FILE files=LIST out=DIR [param=NAME=VALUE ..] [define=NAME=VALUE ..] [blackbox=MODULE ..]
 #   [macro_lib=FILE ..] [dont_use=PATTERN ..] [keep_net=NAME ..] [threads=N] [effort=LEVEL] [hierarchy=across]
+#   [gate_lead=PS]
 
 set settings [dict create param {} define {} blackbox {} macro_lib {} dont_use {} keep_net {} threads 4 \
-    effort medium hierarchy {}]
+    effort medium hierarchy {} gate_lead 0]
 foreach word $argv {
     set split [string first = $word]
     if {$split < 1} { error "expected KEY=VALUE, got '$word'" }
@@ -80,6 +81,14 @@ set_clock_latency 0 [all_clocks]
 # Instantiated clock gates stay, also where an enable is constant (u_icg inside each clock_gate)
 set gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
+
+# The tree clocks each gate ahead of its registers, by the lead that the layout's settings give, and the
+# enables are built for that earlier edge.
+if {[dict get $settings gate_lead] > 0} {
+    foreach gate $gates {
+        set_clock_latency -[dict get $settings gate_lead] [get_pins [get_full_name $gate]/CLK]
+    }
+}
 
 # The metal revision's tie cells stay in pairs, the one that drives nothing too
 set ties [get_cells -hierarchical -quiet *u_revision*u_tie_*]

@@ -40,18 +40,22 @@ synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
 # Synthesis
+# The slice's clock gates lead their registers in the tree by the layout's setting
+SLICE_CLOCK_GATE_LEAD := $(shell sed -n 's/^set clock_gate_lead //p' flow/codec_slice.tcl)
+
 # $(1) folder, $(2) sources, $(3) further words for the script
 define slice_synth
 	rm -rf $(1)
 	mkdir -p $(1)
 	printf '%s\n' $(2) > $(1)/files.f
 	$(SYNTH_EXE) --run-record $(1)/run.json tools/synth.tcl top=codec_slice out=$(1) files=$(1)/files.f \
-		sdc=constraints/codec_slice/func.sdc threads=$(SYNTH_THREADS) $(3) 2> $(1)/synth.log
+		sdc=constraints/codec_slice/func.sdc threads=$(SYNTH_THREADS) gate_lead=$(or $(SLICE_CLOCK_GATE_LEAD),0) $(3) \
+		2> $(1)/synth.log
 	grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log
 endef
 
 # The rule names the folder, not SLICE_NETLIST, so that a layout of another netlist never synthesizes into it
-$(SLICE_SYNTH_DIR)/codec_slice.v: tools/synth.tcl designs/codec_slice.json $(SLICE_FILES) \
+$(SLICE_SYNTH_DIR)/codec_slice.v: tools/synth.tcl flow/codec_slice.tcl designs/codec_slice.json $(SLICE_FILES) \
   $(wildcard constraints/codec_slice/*.sdc) | build
 	$(call slice_synth,$(@D),$(SLICE_FILES),)
 
@@ -121,7 +125,7 @@ equiv-slice-placed:
 LANES ?= 8
 TRIAL_DIR = build/trial_lanes$(LANES)
 TRIAL_NETLIST = $(TRIAL_DIR)/synth/codec_slice.v
-SLICE_SYNTH_INPUTS := tools/synth.tcl designs/codec_slice.json $(SLICE_FILES) $(wildcard constraints/codec_slice/*.sdc)
+SLICE_SYNTH_INPUTS := tools/synth.tcl flow/codec_slice.tcl designs/codec_slice.json $(SLICE_FILES) $(wildcard constraints/codec_slice/*.sdc)
 
 .PHONY: trial-synth
 trial-synth: $(TRIAL_NETLIST) $(TRIAL_DIR)/modules/codec_slice.v
