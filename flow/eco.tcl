@@ -98,6 +98,54 @@ proc split_slow_nets {} {
   }
 }
 
+# Earlier stages pad the ports' hold on estimated wires, and on the routed
+# wires some input paths keep more hold slack than their margin while setup
+# falls short. Such a path gives up one single-load hold buffer whose delay at
+# the fast corner fits in that room with 2 ps to spare. Returns the nets to
+# route again.
+proc trim_hold_buffers {} {
+  set nets {}
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::eco_setup_margin] {
+    set endpoint [get_property $path endpoint]
+    set hold_path [lindex [find_timing_paths -path_delay min -corner fast -to $endpoint] 0]
+    if {$hold_path eq {}} {
+      continue
+    }
+    set room [expr {[get_property $hold_path slack] - $::hold_margin - 2.0}]
+    set best {}
+    set best_delay 0
+    set previous {}
+    foreach point [get_property $hold_path points] {
+      set pin [get_property $point pin]
+      if {$previous ne {} && [get_property $pin direction] eq "output"} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set delay [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+        set inst [$::block findInst $name]
+        if {[string match hold* $name] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2
+            && $delay <= $room && $delay > $best_delay} {
+          set best $name
+          set best_delay $delay
+        }
+      }
+      set previous $point
+    }
+    if {$best ne {}} {
+      foreach iterm [[$::block findInst $best] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend nets [$net getName]
+        }
+      }
+      remove_buffers $best
+      incr trimmed
+    }
+  }
+  puts "hold trim: $trimmed buffers taken out"
+  return $nets
+}
+
 set figures_before [eco_figures]
 set states_before [cell_states]
 set figures $figures_before
@@ -114,11 +162,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   incr rounds_run
 
   # Repairs see the extracted wires; the new and resized cells get global
-  # routes, and the placer moves only them.
-  # Hold repair also pads endpoints that meet their margin narrowly, and
-  # each round's padding costs setup, so it runs only while hold misses.
+  # routes, and the placer moves only them. Hold repair also pads endpoints
+  # that meet their margin narrowly, and each round's padding costs setup,
+  # so it runs only while hold misses.
   global_route -start_incremental
   repair_design
+  set trimmed_nets {}
+  if {[dict get $figures setup_worst] < $eco_setup_margin} {
+    set trimmed_nets [trim_hold_buffers]
+  }
   if {[info exists slew_buffer] && [sta::max_slew_violation_count] > 0} {
     split_slow_nets
   }
@@ -153,6 +205,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach name $trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
     }
   }
   foreach net [dict values $nets] {
