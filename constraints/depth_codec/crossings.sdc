@@ -6,7 +6,7 @@ set core_clock_period [get_property [get_clocks core_clk] period]
 # reach every slice, so they get two core periods rather than no bound at all.
 set tap_controls [get_cells {u_jtag_tap.test_mode* u_jtag_tap.bist_enable*}]
 # The layout's own constraints add virtual copies of the core clock for the outputs.
-set core_clocks [get_clocks -quiet {core_clk axil_clk core_clk_setup core_clk_hold}]
+set core_clocks [get_clocks -quiet {core_clk axil_clk core_clk_setup core_clk_hold core_clk_scan}]
 set_max_delay [expr {2 * $core_clock_period}] -ignore_clock_latency -from $tap_controls -to $core_clocks
 # Hold across the crossing is meaningless for static controls.
 set_false_path -hold -from $tap_controls -to $core_clocks

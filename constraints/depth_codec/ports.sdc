@@ -67,7 +67,11 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_output_setup -max $scan_budget $scan_outputs
+# The layout flow may count the scan outputs from a reference of their own (scan_output_setup).
+if {![info exists scan_output_setup]} {
+  set scan_output_setup $core_output_setup
+}
+set_output_delay {*}$scan_output_setup -max $scan_budget $scan_outputs
 set_output_delay {*}$core_output_hold -min 0 $scan_outputs
 
 # TAP: inputs are sampled on the rising edge of TCK and TDO changes on the falling one
