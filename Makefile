@@ -286,8 +286,8 @@ path-reports: $(PATH_REPORTS)
 		python3 scripts/path_summary.py $$report || exit 1; done
 
 # Tables of the test and integration notes, generated from the routed layouts and the scan checks
-DOC_TOP_RUN ?= r39 (signed off in so22)
-DOC_SLICE_RUN ?= r38 (signed off in so19)
+DOC_TOP_RUN ?= r43 (signed off in so26)
+DOC_SLICE_RUN ?= r40 (signed off in so24)
 .PHONY: doc-tables
 doc-tables:
 	python3 scripts/pin_map.py --run "$(DOC_TOP_RUN)" -o doc/generated/pin_map.rst $(TOP_BUILD)/10_eco.def

@@ -34,7 +34,7 @@ top's own eight chains, with ``core_clk`` at its south end. The pins of
 ``axil_araddr[1:0]``, ``axil_awaddr[1:0]`` and ``axil_wdata[3]`` are not
 read, as the register map allows. They still need a driver. The AXI4-Lite
 pins stand side by side facing the register file at the west end of the
-strip, 212.5 to 221.9 um up the west edge in the layout of release 1.4, and
+strip, 207.9 to 217.3 um up the west edge in the layout r43, and
 the unread pins lie among them, each on a kept buffer of its own.
 
 The tables below are generated from the routed top by ``scripts/pin_map.py``
@@ -336,7 +336,7 @@ Both levels carry spare cells for fixes made by a change of metal alone,
 and the top's ``ID[7:0]`` reads which metal revision a part is. The design
 is in the *Depth codec specification*, sections *Spare cells*, *Unread
 inputs*, *Metal revision* and *Metal ECO*. The figures below come from the
-layouts of release 1.4 (runs r38 and r39).
+layouts r40 and r43, signed off after release 1.4.
 
 The spares stand in groups among the logic, one in every 18.9 um bin that
 holds core-clock registers and one in every 75.6 um bin that holds 20 or
@@ -351,25 +351,25 @@ eight copies.
 ============  ==================  ==========  ==========
 cell          part                each slice  top
 ============  ==================  ==========  ==========
-``TIELOx1``   ``tie_low``         51          93
-``NAND2x1``   ``nand2``           51          93
-``NOR2x1``    ``nor2``            51          93
-``AND2x2``    ``and2``            51          93
-``OR2x2``     ``or2``             51          93
-``INVx1``     ``inv_0``,          102         186
+``TIELOx1``   ``tie_low``         56          98
+``NAND2x1``   ``nand2``           56          98
+``NOR2x1``    ``nor2``            56          98
+``AND2x2``    ``and2``            56          98
+``OR2x2``     ``or2``             56          98
+``INVx1``     ``inv_0``,          112         196
               ``inv_1``
-``AOI22x1``   ``aoi22``           51          93
-``OAI22x1``   ``oai22``           51          93
-``XOR2x1``    ``xor2``            51          93
-``BUFx2``     ``buf``             51          93
-``TIEHIx1``   ``tie_high``        51          93
-``DFFHQNx1``  ``flop``            51          73
-all cells     \                   663         1,189
+``AOI22x1``   ``aoi22``           56          98
+``OAI22x1``   ``oai22``           56          98
+``XOR2x1``    ``xor2``            56          98
+``BUFx2``     ``buf``             56          98
+``TIEHIx1``   ``tie_high``        56          98
+``DFFHQNx1``  ``flop``            56          78
+all cells     \                   728         1,254
 ============  ==================  ==========  ==========
 
-The slice's groups are numbered 0 to 50, and each holds a flip-flop. The
-top's groups 0 to 72 hold a flip-flop, and groups 73 to 92 do not: the 17
-in the edge rows and three at the borders of the strip.
+The slice's groups are numbered 0 to 55, and each holds a flip-flop. The
+top's groups 0 to 77 hold a flip-flop, and groups 78 to 97 do not: the 16
+in the edge rows and four others.
 
 The kept port buffers of the unread inputs are spares too, with free
 outputs.

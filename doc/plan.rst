@@ -647,7 +647,10 @@ each span, the slice pins are reached at 270.5 to 272.2 ps at SS, and the
 unit's skew is 34.2 ps at SS and 31.4 ps at FF with an insertion delay of
 486.7 ps. In release 1.4 (runs r38 and r39) the slice pins are reached at
 276.6 to 279.3 ps at SS, and the unit's skew is 34.2 ps at SS and 26.6 ps
-at FF with an insertion delay of 486.4 ps.
+at FF with an insertion delay of 486.4 ps. On the layouts after it (runs r40
+and r43) the slice pins are reached at 280.1 to 282.3 ps at SS, and the
+unit's skew is 25.6 ps at SS and 26.3 ps at FF with an insertion delay of
+474.9 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -750,8 +753,8 @@ cell. The slice has one, for ``test_mode``. The top has five, for
 A port is of use to a fix only if it lies with its interface. The AXI4-Lite
 pins therefore form one pin group in the part of the west edge that faces
 the strip's west end, where the register file is, and the unread ones lie
-among the others. In the layout of release 1.4 all of them lie 212.5 to
-221.9 um up the west edge.
+among the others. In the layout r43 all of them lie 207.9 to 217.3 um up
+the west edge.
 
 Metal revision
 ~~~~~~~~~~~~~~

@@ -75,5 +75,11 @@ so21,depth_codec,routed top of r39,sign-off (stopped),,,,,,7282.0,whole run with
 so22,depth_codec,routed top of r39,sign-off,61.7,0.0,12.2,0,0,7282.0,whole run SIGNOFF PASS (29 passed) and recorded with the stale allowed entry removed; figures as so20; 125 minutes at eight jobs with DRC passed at 7519 s
 e13,depth_codec,synthesized top of dcb62b9 with the scan ports at 0 ps outside in func capture and bist,early sign-off,,,,,,,"sdc 33 of 39 again: the six scan-port budget items fail as written (max above 0) on sign-off 1.6d, as in e12; the modes keep 1 ps"
 rel14,both levels,commit dcb62b9 in a clean clone with an empty build,sign-off and own checks,61.7,0.0,12.2,0,0,7282.0,"make signoff whole in 79 minutes at 14 jobs: slice and top SIGNOFF PASS (30 each; rebuilt and record passed); regenerated views, bump sources, tables and pictures equal to the committed ones; own checks pass; every README figure equal"
-r40,codec_slice,netlist of 712f549 (mended slice; clock-gate lead 110 ps in synthesis and placement),layout,0.5,0.0,11.1,0,0,8370.5,"flow figures: setup +0.5 ps at the head clock gate's enable, hold +11.1 ps; 22 hold buffers trimmed by the ECO; no sign-off yet"
-r41,depth_codec,top on r40's views,layout,36.6,0.0,11.9,0,0,7313.1,"flow figures: setup +36.6 ps, hold +11.9 ps, no slew violation; no sign-off yet"
+r40,codec_slice,netlist of 712f549 (mended slice; clock-gate lead 110 ps in synthesis and placement),layout,0.5,0.0,11.1,0,0,8370.5,"flow figures: setup +0.5 ps at the head clock gate's enable, hold +11.1 ps; 22 hold buffers trimmed by the ECO; signed off in so24"
+r41,depth_codec,top on r40's views,layout,36.6,0.0,11.9,0,0,7313.1,"flow figures: setup +36.6 ps, hold +11.9 ps; sign-off slack alone passed (+44.6 ps) but flat timing of the scan outputs read -9.7 ps at scan_out[71] (the flow +25.6 ps)"
+r42,depth_codec,top on r40's views; scan outputs counted from the top's mean arrival with the early derate,layout,3.0,0.0,12.5,0,0,7297.6,"flat timing of the scan outputs -1.1 ps at scan_out[23]; superseded by r43"
+r43,depth_codec,top on r40's views; scan outputs 15 ps sooner still (0f694e1),layout,-1.3,-1.3,12.3,0,0,7335.6,"flow -1.3 ps only at scan_out[71] against its own 15 ps lead; flat timing +10.3 ps there; signed off in so26"
+so23,codec_slice,routed slice of r40,sign-off,0.4,0.0,11.1,0,0,8370.5,"whole run SIGNOFF FAIL only in gatesim: nothing failed under the pending row of the new cases' gate-level runs, so the pending list was removed"
+so24,codec_slice,routed slice of r40,sign-off,0.4,0.0,11.1,0,0,8370.5,"whole run SIGNOFF PASS (29 passed) and recorded; hit latency 10 cycles; 18 minutes at ten jobs"
+so25,depth_codec,routed top of r42,sign-off,,,,,,7297.6,"whole run stopped after LVS, every check until then passed, since flat timing failed the scan outputs"
+so26,depth_codec,routed top of r43,sign-off,41.8,0.0,12.3,0,0,7335.6,"whole run SIGNOFF PASS (29 passed) and recorded; 57 minutes at ten jobs, 3047 s of them in DRC"
