@@ -1,5 +1,5 @@
 r40 to r43 and so23 to so26: the read hit on a full dirty cache, laid out and signed off
-=======================================================================================
+========================================================================================
 
 Release 1.4 still took 11 cycles for a read hit on slices 0, 1, 4 and 5 when
 all 32 ways were dirty, and accepted evicting writes a cycle later than the
