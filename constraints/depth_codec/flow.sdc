@@ -24,11 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set core_output_hold {-clock core_clk_hold -add_delay}
   # The scan outputs have no budget outside the unit, and the unit's flat timing takes their reference
   # at the mean arrival of all its registers, most of them in the slices, with the early derate of a
-  # capture clock: on r41 that fell 34 ps before core_clk_setup, and slice 4's last chain missed by
-  # 9.7 ps there while the flow read +25.6 ps. A copy at the top's own mean arrival with the early
-  # derate still fell 4.1 ps after the flat reference (r42: flow +3.0 ps, flat -1.1 ps on slice 1's
-  # last chain). The scan outputs count from that copy less scan_reference_lead, so that flat timing
-  # keeps about 10 ps.
+  # capture clock. That falls a few ps before the top's own mean arrival with the early derate, so the
+  # scan outputs count from that copy less scan_reference_lead, which leaves flat timing about 10 ps
+  # (the run record of layouts r40 to r43 gives the measurements).
   set scan_reference_lead 15
   create_clock -name core_clk_scan -period $core_period
   set_clock_latency [expr {$ocv_early * [mean_clock_arrival core_clk slow] - $scan_reference_lead}] \
