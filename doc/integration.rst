@@ -336,7 +336,7 @@ Both levels carry spare cells for fixes made by a change of metal alone,
 and the top's ``ID[7:0]`` reads which metal revision a part is. The design
 is in the *Depth codec specification*, sections *Spare cells*, *Unread
 inputs*, *Metal revision* and *Metal ECO*. The figures below come from the
-layouts r40 and r43, signed off after release 1.4.
+layouts of release 1.5 (runs r40 and r43).
 
 The spares stand in groups among the logic, one in every 18.9 um bin that
 holds core-clock registers and one in every 75.6 um bin that holds 20 or

@@ -647,7 +647,7 @@ each span, the slice pins are reached at 270.5 to 272.2 ps at SS, and the
 unit's skew is 34.2 ps at SS and 31.4 ps at FF with an insertion delay of
 486.7 ps. In release 1.4 (runs r38 and r39) the slice pins are reached at
 276.6 to 279.3 ps at SS, and the unit's skew is 34.2 ps at SS and 26.6 ps
-at FF with an insertion delay of 486.4 ps. On the layouts after it (runs r40
+at FF with an insertion delay of 486.4 ps. In release 1.5 (runs r40
 and r43) the slice pins are reached at 280.1 to 282.3 ps at SS, and the
 unit's skew is 25.6 ps at SS and 26.3 ps at FF with an insertion delay of
 474.9 ps.

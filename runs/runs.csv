@@ -83,3 +83,4 @@ so23,codec_slice,routed slice of r40,sign-off,0.4,0.0,11.1,0,0,8370.5,"whole run
 so24,codec_slice,routed slice of r40,sign-off,0.4,0.0,11.1,0,0,8370.5,"whole run SIGNOFF PASS (29 passed) and recorded; hit latency 10 cycles; 18 minutes at ten jobs"
 so25,depth_codec,routed top of r42,sign-off,,,,,,7297.6,"whole run stopped after LVS, every check until then passed, since flat timing failed the scan outputs"
 so26,depth_codec,routed top of r43,sign-off,41.8,0.0,12.3,0,0,7335.6,"whole run SIGNOFF PASS (29 passed) and recorded; 57 minutes at ten jobs, 3047 s of them in DRC"
+rel15,both levels,commit 2db3722 in a clean clone with an empty build,sign-off and own checks,41.8,0.0,12.3,0,0,7335.6,"make signoff whole in 86 minutes at 14 jobs: slice and top SIGNOFF PASS (29 each; record passed); routed DEFs of both levels equal byte for byte to r40 and r43; views, bump sources and pictures equal to the committed ones; own checks pass"
